@@ -328,8 +328,19 @@ Reset               What it does alone                                          
                     not disturbed. The first transfer after the reset is served.
 =================== ======================================================================================== =======================
 
+The core's units act on ``rst_core_n`` from the third ``clk_core`` edge after
+it falls, through a registered copy of the synchronized reset for each region
+and one more in each unit (Clocks, resets and crossings in the plan). Until
+then a lane can still present the beats already in its pipeline: beats may
+appear at the first three edges that sample ``rst_core_n`` low, and the lanes
+are silent from the fourth. The command registers act at once, so no command
+is taken after the pin falls. On release the units leave reset two edges after
+the synchronizer, before the banks; ``rdreq<r>_ready`` rises at the same edge
+as before the copies were added.
+
 The estimators' request and lane ends must be reset by ``rst_core_n`` too,
-because their credit counts restart at 16. From the first ``clk_fabric``
+because their credit counts restart at 16, and they take no beat while it is
+low. From the first ``clk_fabric``
 edge that samples ``rst_fabric_n`` low, ``ahb_hreadyout`` is high and
 ``ahb_hresp`` is OKAY (both are registers, so they do not follow the pin
 combinationally).

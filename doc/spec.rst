@@ -99,7 +99,12 @@ The request is accepted at edge 0 and its first beat is taken at edge 7, so
 the read latency is 7 cycles. The eighth cycle that the requirements allow
 is used by the one stall of a first beat that meets the write of its bank,
 so no stage may be added to this path. The lane OR across the bank row must
-close in one cycle.
+close in one cycle. It is built as two chains of 2-input ORs, one from each
+end of the row, that meet at the lane register, so that any east-west cut of
+a strip carries one copy of a lane's 256 bits. Synthesis keeps each link;
+left to itself it balanced the OR into trees that gathered four banks' bits
+in one place and overflowed the strips (4 x 1,024 wires across the middle of
+the north strip). The chains cost about 7,000 more cells than the trees.
 
 The offset is split into a bank offset and a row offset (``offset mod
 BANKS`` and ``offset div BANKS``) between the pins and the queue. The decode
@@ -185,9 +190,18 @@ synchronized copy of the core's ready flag, which makes it answer at once
 with ERROR while the core is in reset and withdraw any request that waits.
 
 ``rst_core_n`` asserts asynchronously and is released through a two-stage
-synchronizer. The banks take a pipelined copy of it, and the core is ready
-once that copy is released. Outside the synchronizers every flop has a
-synchronous reset, because the kit's scan flops have none.
+synchronizer. Its output reaches about 12,000 flops across the die, which no
+single cycle covers (the first fenced placement missed by 1,319 ps), so each
+region (west column, north strip, south region, read cluster, bank row) takes
+a registered copy and each unit registers that copy once more beside its own
+flops. The units therefore act on the reset two edges after the synchronizer,
+and lanes may still present beats at the first three edges after the pin
+falls. The command registers take the synchronizer's output directly, so that
+no command is taken once the pin is low. The banks take a two-stage copy with
+one register beside each bank, and the core is ready once that copy is
+released, at the same edge as before the copies were added. Outside the
+synchronizers every flop has a synchronous reset, because the kit's scan
+flops have none; the copies are plain registers of the reset itself.
 ``rst_fabric_n`` is released synchronously by the chip, as AHB-Lite
 requires, and is used as delivered.
 
@@ -280,18 +294,20 @@ macros over the core) after the first synthesis.
 Top
 ~~~
 
-The top is about 1,266 x 422 um (3:1). The eight banks stand in one row with
+The top is 1,266 x 452 um (2.8:1). The eight banks stand in one row with
 10 um channels. The row lies north of the keep-out, so that no channel runs
-near it.
+near it. The plan's 3:1 outline (422 um) overflowed the north strip and the
+band under the banks at global route, so the die grew in height by 30 um, as
+the floorplan rule below allows, and the south region took the 30 um.
 
 ============ ============ ============ ==========================================================
 Region       x (um)       y (um)       Contents
 ============ ============ ============ ==========================================================
-west column  0 to 130     0 to 422     ingress, first write stage, AHB slave, control, crossings
-bank k       130 + 142k   246 to 358   bank k (132 um wide)
-north strip  130 to 1266  358 to 422   lane combiners 0 to 3, stream 0 write bus
-south region 130 to 1266  0 to 246     keep-out, read cluster, lane combiners 4 to 7, stream 1 write bus
-keep-out     491 to 521   196 to 226   no cells, no routing below M5
+west column  0 to 130     0 to 452     ingress, first write stage, AHB slave, crossings
+bank k       130 + 142k   279 to 389   bank k (132 um wide)
+north strip  130 to 1266  389 to 452   lane combiners 0 to 3, stream 0 write bus
+south region 130 to 1266  0 to 279     keep-out, read cluster, control, lane combiners 4 to 7, stream 1 write bus
+keep-out     491 to 521   211 to 241   no cells, no routing below M5
 ============ ============ ============ ==========================================================
 
 The streams' timestamp, tag and valid input registers feed only the slot
@@ -299,9 +315,12 @@ match, so they stand with the read cluster rather than in the west column,
 and their pins sit low on the west edge at the cluster's height.
 
 The keep-out is centred at 40% of the width (506 um) and mid-height
-(211 um). The nearest channel (546 to 556 um) is 25 um east of it and the
-bank row 20 um north. The read cluster sits around the keep-out, south of
-banks 2 and 3, so the read command pins are on the banks' south edges.
+(226 um). The nearest channel (546 to 556 um) is 25 um east of it and the
+bank row 38 um north. The read cluster sits south of banks 2 and 3 with the
+keep-out at its north edge, so the read command pins are on the banks' south
+edges. A 35 um band between the cluster and the banks carries the chains of
+lanes 4 to 7, the stream 1 write bus and the read commands. The core side of
+the command crossing stands with the cluster, which its command fields feed.
 
 Streams, AHB, clocks, resets and scan are on the west edge, readers 0 to 3 on
 the north edge and readers 4 to 7 on the south edge, west to east. A reader's

@@ -11,7 +11,7 @@
    localparam logic [9:0] INDEX_ID = 10'h000;
 --- a/rtl/capbuf_scoreboard.sv
 +++ b/rtl/capbuf_scoreboard.sv
-@@ -334,9 +334,11 @@
+@@ -343,9 +343,11 @@
    // old capture's count at once.
    //
    // A sequencer compares the position of its beat counted from the base row,
@@ -26,7 +26,7 @@
    for (genvar k = 0; k < 16; k++) begin : g_judge
      logic       complete_q;
      logic [8:0] row_q;
-@@ -355,10 +357,12 @@
+@@ -364,10 +366,12 @@
          complete_q <= state[k] == COMPLETE;
          if (saturated[k]) begin
            row_q <= '1;
@@ -43,7 +43,7 @@
            bank_q <= '0;
 --- a/rtl/capbuf_sequencer.sv
 +++ b/rtl/capbuf_sequencer.sv
-@@ -265,7 +265,7 @@
+@@ -274,7 +274,7 @@
  
        // First beat check
        entry_beyond[i] = {first_row_offset[i], first_bank[i]} < bound;
@@ -52,7 +52,7 @@
        newest_refused[i] = entry_valid[i] && newest[i];
  
        // A command pulse now acts after the selection but before the first grant.
-@@ -413,8 +413,8 @@
+@@ -422,8 +422,8 @@
    assign beyond_next = beyond_now && {next_row_offset, next_bank} != window_bound;
    assign lost_now = window_doomed || window_hit || (window_complete && beyond_now);
    assign lost_next = window_doomed || window_hit || (window_complete && beyond_next);

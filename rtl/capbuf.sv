@@ -160,8 +160,17 @@ module capbuf #(
 
   // RESETS
   logic                          rst;
-  logic [1:0]                    bank_reset_n;        // pipelined copy for the banks
-  logic                          request_enable;
+  logic [1:0]                    bank_reset_n;        // pipelined copy, gives the core-ready flag
+  logic                          request_enable;      // core ready, for the fabric side
+  logic                          rst_west;            // region copies of the core reset
+  logic                          rst_north;
+  logic                          rst_south;
+  logic                          rst_bank_stage;
+  logic [1:0]                    rst_stream;          // write bus of stream 0 north, stream 1 south
+  logic [LANES-1:0]              rst_lane;            // lanes 0 to 3 north, 4 to 7 south
+  logic [BANKS-1:0]              bank_rst_n;          // one copy at each bank
+  logic                          reader_stage;
+  logic [LANES-1:0]              reader_enable;       // one copy at each reader's request pins
 
   // STREAMS
   logic [1:0]                    obs_valid;
@@ -240,8 +249,8 @@ module capbuf #(
     .rst_out   (rst)
   );
 
-  // The banks take a two-stage copy and register it once more inside. Requests are taken
-  // from the edge that releases that last register.
+  // The fabric side reads the core as ready from the edge that releases the banks' last reset
+  // register, and as not ready from the first edge after the reset pin falls.
   always_ff @(posedge clk_core) begin
     if (rst) begin
       bank_reset_n <= '0;
@@ -250,6 +259,44 @@ module capbuf #(
       bank_reset_n <= {bank_reset_n[0], 1'b1};
       request_enable <= bank_reset_n[1];
     end
+  end
+
+  // RESET DISTRIBUTION
+  // One registered copy of the core reset for each region (west column, north strip, south
+  // region, bank row; the read cluster takes its own), and one more in each unit, so that every
+  // reset path spans at most a region in one cycle. The units therefore act on a core reset two
+  // edges after the synchronizer does, and leave it two edges later. The control registers keep
+  // the synchronizer's own output, so that no command is taken after the reset pin falls. Keep
+  // stops synthesis from merging the copies.
+  (* keep *)
+  always_ff @(posedge clk_core)
+    rst_west <= rst;
+
+  (* keep *)
+  always_ff @(posedge clk_core)
+    rst_north <= rst;
+
+  (* keep *)
+  always_ff @(posedge clk_core)
+    rst_south <= rst;
+
+  assign rst_stream = {rst_south, rst_north};
+  assign rst_lane = {{4{rst_south}}, {4{rst_north}}};
+
+  // The banks take a two-stage copy, one register of it beside each bank, and register it once
+  // more inside. Each reader takes requests from the edge that releases that last register.
+  (* keep *)
+  always_ff @(posedge clk_core)
+    rst_bank_stage <= rst;
+
+  (* keep *)
+  always_ff @(posedge clk_core)
+    reader_stage <= !rst_bank_stage;
+
+  for (genvar r = 0; r < LANES; r++) begin : gen_reader_enable
+    (* keep *)
+    always_ff @(posedge clk_core)
+      reader_enable[r] <= reader_stage;
   end
 
   // STREAM INGRESS AND WRITE BUS
@@ -281,7 +328,7 @@ module capbuf #(
 
     capbuf_ingress u_ingress (
       .clk_core   (clk_core),
-      .rst        (rst),
+      .rst_in     (rst_west),
       .scan_en    (scan_en),
       .obs_valid  (obs_valid[s]),
       .obs_ref    (obs_ref[s]),
@@ -309,7 +356,7 @@ module capbuf #(
       .BANKS_SERVED (WEST_BANKS)
     ) u_west_stage2 (
       .clk_core   (clk_core),
-      .rst        (rst),
+      .rst_in     (rst_stream[s]),
       .scan_en    (scan_en),
       .select_in  (west_select),
       .row_in     (write_row[s]),
@@ -325,7 +372,7 @@ module capbuf #(
       .BANKS_SERVED (WEST_BANKS)
     ) u_west_stage3 (
       .clk_core   (clk_core),
-      .rst        (rst),
+      .rst_in     (rst_stream[s]),
       .scan_en    (scan_en),
       .select_in  (west_stage_select),
       .row_in     (west_stage_row),
@@ -341,7 +388,7 @@ module capbuf #(
       .BANKS_SERVED (EAST_BANKS)
     ) u_east_stage2 (
       .clk_core   (clk_core),
-      .rst        (rst),
+      .rst_in     (rst_stream[s]),
       .scan_en    (scan_en),
       .select_in  (east_select),
       .row_in     (write_row[s]),
@@ -357,7 +404,7 @@ module capbuf #(
       .BANKS_SERVED (EAST_BANKS)
     ) u_east_stage3 (
       .clk_core   (clk_core),
-      .rst        (rst),
+      .rst_in     (rst_stream[s]),
       .scan_en    (scan_en),
       .select_in  (east_stage_select),
       .row_in     (east_stage_row),
@@ -402,7 +449,7 @@ module capbuf #(
     .BANKS (BANKS)
   ) u_read_cluster (
     .clk_core         (clk_core),
-    .rst              (rst),
+    .rst_in           (rst),
     .scan_en          (scan_en),
     .beat_valid       (beat_valid),
     .beat_tag         (beat_tag),
@@ -419,7 +466,7 @@ module capbuf #(
     .command_length   (command_length),
     .status_address   (status_address),
     .status_data      (status_data),
-    .request_enable   (request_enable),
+    .request_enable   (reader_enable),
     .request_valid    (request_valid),
     .request_ready    (request_ready),
     .request_slot     (request_slot),
@@ -448,9 +495,13 @@ module capbuf #(
 
   // BANKS
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank
+    (* keep *)
+    always_ff @(posedge clk_core)
+      bank_rst_n[b] <= !rst_bank_stage;
+
     capbuf_bank u_bank (
       .clk_core   (clk_core),
-      .rst_core_n (bank_reset_n[1]),
+      .rst_core_n (bank_rst_n[b]),
       .scan_en    (scan_en),
       .test_mode  (test_mode),
       .scan_in    (8'd0),
@@ -494,7 +545,7 @@ module capbuf #(
       .BANKS (BANKS)
     ) u_lane_combiner (
       .clk_core    (clk_core),
-      .rst         (rst),
+      .rst_in      (rst_lane[l]),
       .scan_en     (scan_en),
       .bank_valid  (bank_lane_valid[l]),
       .bank_data   (bank_lane_data[l]),

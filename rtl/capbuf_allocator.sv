@@ -3,7 +3,7 @@ module capbuf_allocator #(
   parameter int BANKS = 8
 ) (
   input  logic                          clk_core,
-  input  logic                          rst,
+  input  logic                          rst_in,
 
   // WRITE SCHEDULE, the beat of ingress edge G - 3 during the cycle before G - 1
   input  logic [1:0]                    write_valid,
@@ -21,6 +21,15 @@ module capbuf_allocator #(
   output logic [BANKS-1:0][1:0][7:0]    read_row,
   output logic [BANKS-1:0][1:0][2:0]    read_lane
 );
+
+  // RESET COPY
+  // The unit takes the core reset through a register of its own, placed with the unit, so that
+  // no reset path crosses the die in one cycle. Keep stops synthesis from merging the copies.
+  logic rst;
+
+  (* keep *)
+  always_ff @(posedge clk_core)
+    rst <= rst_in;
 
   // TARGET ARBITERS
   // Targets written at the grant edge get no request: the sequencers fold

@@ -1,7 +1,7 @@
 // Stream ingress: input register at the pins and the first data register of the write bus.
 module capbuf_ingress (
   input  logic         clk_core,
-  input  logic         rst,
+  input  logic         rst_in,
   input  logic         scan_en,
 
   // PINS
@@ -20,6 +20,15 @@ module capbuf_ingress (
   output logic [127:0] data_ref,
   output logic [127:0] data_fb
 );
+
+  // RESET COPY
+  // The unit takes the core reset through a register of its own, placed with the unit, so that
+  // no reset path crosses the die in one cycle. Keep stops synthesis from merging the copies.
+  logic rst;
+
+  (* keep *)
+  always_ff @(posedge clk_core)
+    rst <= rst_in;
 
   logic         input_clock;
   logic         data_clock;

@@ -3,7 +3,7 @@ module capbuf_lane_combiner #(
   parameter int BANKS = 8
 ) (
   input  logic                    clk_core,
-  input  logic                    rst,
+  input  logic                    rst_in,
   input  logic                    scan_en,
 
   // BANK LANE REGISTERS, EDGE G+3
@@ -24,7 +24,18 @@ module capbuf_lane_combiner #(
   output logic                    lane_error
 );
 
+  // RESET COPY
+  // The unit takes the core reset through a register of its own, placed with the unit, so that
+  // no reset path crosses the die in one cycle. Keep stops synthesis from merging the copies.
+  logic rst;
+
+  (* keep *)
+  always_ff @(posedge clk_core)
+    rst <= rst_in;
+
   localparam int DELAY = 3;
+  localparam int WEST_BANKS = BANKS / 2;
+  localparam int EAST_BANKS = BANKS - WEST_BANKS;
 
   logic [DELAY-1:0]      delayed_valid;
   logic [DELAY-1:0]      delayed_error;
@@ -62,11 +73,27 @@ module capbuf_lane_combiner #(
   end
 
   // BANK OR
-  always_comb begin
-    data_or = '0;
-    for (int b = 0; b < BANKS; b++)
-      data_or = data_or | bank_data[b];
+  // The OR runs as two chains along the bank row, one from each end, that meet at the output
+  // register, so that an east-west cut of a strip carries one copy of the lane's 256 bits
+  // (Top floorplan). Keep holds each link of the chains through synthesis, which would
+  // otherwise balance the OR into a tree that gathers every bank's bits in one place.
+  (* keep *)
+  logic [WEST_BANKS-1:0][255:0] west_chain;
+  (* keep *)
+  logic [EAST_BANKS-1:0][255:0] east_chain;
+
+  assign west_chain[0] = bank_data[0];
+  assign east_chain[0] = bank_data[BANKS-1];
+
+  for (genvar b = 1; b < WEST_BANKS; b++) begin : gen_west_chain
+    assign west_chain[b] = west_chain[b-1] | bank_data[b];
   end
+
+  for (genvar b = 1; b < EAST_BANKS; b++) begin : gen_east_chain
+    assign east_chain[b] = east_chain[b-1] | bank_data[BANKS-1-b];
+  end
+
+  assign data_or = west_chain[WEST_BANKS-1] | east_chain[EAST_BANKS-1];
 
   // OUTPUT REGISTER
   always_ff @(posedge clk_core) begin

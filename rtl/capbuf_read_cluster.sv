@@ -3,7 +3,7 @@ module capbuf_read_cluster #(
   parameter int BANKS = 8
 ) (
   input  logic                          clk_core,
-  input  logic                          rst,
+  input  logic                          rst_in,
   input  logic                          scan_en,
 
   // STREAM BEATS
@@ -30,7 +30,7 @@ module capbuf_read_cluster #(
   output logic [31:0]                   status_data,
 
   // READER REQUESTS
-  input  logic                          request_enable,
+  input  logic [7:0]                    request_enable,   // one copy for each reader
   input  logic [7:0]                    request_valid,
   output logic [7:0]                    request_ready,
   input  logic [7:0][3:0]               request_slot,
@@ -50,6 +50,14 @@ module capbuf_read_cluster #(
   output logic [BANKS-1:0][1:0][7:0]    read_row,
   output logic [BANKS-1:0][1:0][2:0]    read_lane
 );
+
+  // RESET COPY
+  // The cluster's copy of the core reset; each unit registers it once more.
+  logic rst_cluster;
+
+  (* keep *)
+  always_ff @(posedge clk_core)
+    rst_cluster <= rst_in;
 
   logic [15:0]            command_select;
   logic [15:0]            held_select;
@@ -72,7 +80,7 @@ module capbuf_read_cluster #(
     .BANKS (BANKS)
   ) u_scoreboard (
     .clk_core         (clk_core),
-    .rst              (rst),
+    .rst_in           (rst_cluster),
     .scan_en          (scan_en),
     .beat_valid       (beat_valid),
     .beat_tag         (beat_tag),
@@ -107,9 +115,9 @@ module capbuf_read_cluster #(
       .BANKS (BANKS)
     ) u_sequencer (
       .clk_core         (clk_core),
-      .rst              (rst),
+      .rst_in           (rst_cluster),
       .scan_en          (scan_en),
-      .request_enable   (request_enable),
+      .request_enable   (request_enable[r]),
       .request_valid    (request_valid[r]),
       .request_ready    (request_ready[r]),
       .request_slot     (request_slot[r]),
@@ -144,7 +152,7 @@ module capbuf_read_cluster #(
     .BANKS (BANKS)
   ) u_allocator (
     .clk_core       (clk_core),
-    .rst            (rst),
+    .rst_in          (rst_cluster),
     .write_valid    (write_valid),
     .write_bank     (write_bank),
     .written_target (written_target),

@@ -3,7 +3,7 @@ module capbuf_scoreboard #(
   parameter int BANKS = 8
 ) (
   input  logic                    clk_core,
-  input  logic                    rst,
+  input  logic                    rst_in,
   input  logic                    scan_en,
 
   // STREAM BEATS
@@ -41,6 +41,15 @@ module capbuf_scoreboard #(
   output logic [15:0][8:0]        judge_row,
   output logic [15:0][2:0]        judge_bank
 );
+
+  // RESET COPY
+  // The unit takes the core reset through a register of its own, placed with the unit, so that
+  // no reset path crosses the die in one cycle. Keep stops synthesis from merging the copies.
+  logic rst;
+
+  (* keep *)
+  always_ff @(posedge clk_core)
+    rst <= rst_in;
 
   localparam int RING = BANKS * 256;
   localparam logic [12:0] COUNT_LIMIT = 13'(2 * RING);

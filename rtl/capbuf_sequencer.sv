@@ -3,7 +3,7 @@ module capbuf_sequencer #(
   parameter int BANKS = 8
 ) (
   input  logic                  clk_core,
-  input  logic                  rst,
+  input  logic                  rst_in,
   input  logic                  scan_en,
 
   // WINDOW REQUEST
@@ -43,6 +43,15 @@ module capbuf_sequencer #(
   output logic                  issue_last,
   output logic [3:0]            issue_id
 );
+
+  // RESET COPY
+  // The unit takes the core reset through a register of its own, placed with the unit, so that
+  // no reset path crosses the die in one cycle. Keep stops synthesis from merging the copies.
+  logic rst;
+
+  (* keep *)
+  always_ff @(posedge clk_core)
+    rst <= rst_in;
 
   localparam int DEPTH = 4;
   localparam logic [2:0] LAST_BANK = 3'(BANKS - 1);

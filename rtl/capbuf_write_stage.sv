@@ -3,7 +3,7 @@ module capbuf_write_stage #(
   parameter int BANKS_SERVED = 4
 ) (
   input  logic                    clk_core,
-  input  logic                    rst,
+  input  logic                    rst_in,
   input  logic                    scan_en,
   input  logic [BANKS_SERVED-1:0] select_in,     // bank of the write, one-hot, 0 for none
   input  logic [7:0]              row_in,
@@ -14,6 +14,15 @@ module capbuf_write_stage #(
   output logic [127:0]            ref_out,
   output logic [127:0]            fb_out
 );
+
+  // RESET COPY
+  // The unit takes the core reset through a register of its own, placed with the unit, so that
+  // no reset path crosses the die in one cycle. Keep stops synthesis from merging the copies.
+  logic rst;
+
+  (* keep *)
+  always_ff @(posedge clk_core)
+    rst <= rst_in;
 
   logic data_clock;
 

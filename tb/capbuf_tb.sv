@@ -1345,8 +1345,11 @@ module capbuf_tb;
             fail($sformatf("lane %0d: data, id, last or error not 0 while rdlane%0d_valid is low", r, r));
           continue;
         end
+        // The core units act on a core reset from the third edge after rst_core_n falls
+        // (Resets), so a lane may still present beats at the first three edges that sample
+        // it low; the estimator is in reset then and takes none of them.
         if (!sampled_reset_n) begin
-          if (edge_number != reset_fall_edge)
+          if (edge_number > reset_fall_edge + 2)
             fail($sformatf("lane %0d: beat while rst_core_n is low", r));
           continue;
         end

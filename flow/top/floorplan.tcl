@@ -17,7 +17,9 @@ set west_column 130.0
 set channel 10.0
 set north_strip 64.0
 set die_width [expr {$west_column + 8 * $bank_width + 7 * $channel + 10.0}]
-set die_height [expr {round($die_width / 3.0)}]
+# The plan's 3:1 outline overflowed the north strip and the band under the banks at global route, so the die
+# grows in height to 2.8:1 as the plan's floorplan rule says; the 30 um go to the south region.
+set die_height [expr {round($die_width / 2.8)}]
 set core_margin 1.08
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

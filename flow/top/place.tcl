@@ -33,12 +33,13 @@ set row_y2 [ord::dbu_to_microns [$bank_box(0) yMax]]
 set keep_box [[lindex [$block getBlockages] 0] getBBox]
 set keep_y1 [ord::dbu_to_microns [$keep_box yMin]]
 
-# The cluster spans banks 2 and 3 with 20 um to spare on each side and holds the keep-out. A 12 um band
-# stays free between it and the banks for the lane ORs and write stages under banks 2 and 3.
+# The cluster spans banks 2 and 3 with 20 um to spare on each side and holds the keep-out at its north
+# edge. A 35 um band stays free between it and the banks for the chains of lanes 4 to 7 (about 1,024 wires
+# east to west), the stream 1 write bus (265) and the read commands; at 12 um the band overflowed.
 set cluster_x1 [expr {[ord::dbu_to_microns [$bank_box(2) xMin]] - 20.0}]
 set cluster_x2 [expr {[ord::dbu_to_microns [$bank_box(3) xMax]] + 20.0}]
-set cluster_y1 [expr {$keep_y1 - 76.0}]
-set cluster_y2 [expr {$row_y1 - 14.0}]
+set cluster_y2 [expr {$row_y1 - 35.0}]
+set cluster_y1 [expr {$cluster_y2 - 136.0}]
 
 set fence_boxes [dict create \
   west    [list [list $core_x1 $core_y1 $row_x1 $core_y2]] \
@@ -60,11 +61,14 @@ dict for {name boxes} $fence_boxes {
 
 # Registers and clock gates join their fence by name. The stream's timestamp, tag and valid registers
 # feed only the slot match, so they stand with the cluster; the samples stay in the west column.
+# The core side of the command crossing stands with the cluster, which its command fields feed (placed in
+# the west column, command_slot to a sequencer's ask_stream missed by 1,046 ps); the crossing itself has a
+# whole core period. Each region's copy of the core reset joins its region.
 set members [list \
-  cluster {^(u_read_cluster\.|gen_stream\[[01]\]\.u_ingress\.beat_(ts|tag|valid)|request_enable)} \
-  west    {^(gen_stream\[[01]\]\.u_ingress\.|u_ahb_slave\.|u_control\.|u_reset_sync\.)} \
-  north   {^(gen_lane\[[0-3]\]\.|gen_stream\[0\]\.u_(west|east)_stage)} \
-  south   {^(gen_lane\[[4-7]\]\.|gen_stream\[1\]\.u_(west|east)_stage|bank_reset_n)}]
+  cluster {^(u_read_cluster\.|u_control\.|gen_stream\[[01]\]\.u_ingress\.beat_(ts|tag|valid)|reader_(stage|enable))} \
+  west    {^(gen_stream\[[01]\]\.u_ingress\.|u_ahb_slave\.|u_reset_sync\.|rst_west|request_enable|bank_reset_n)} \
+  north   {^(gen_lane\[[0-3]\]\.|gen_stream\[0\]\.u_(west|east)_stage|rst_north)} \
+  south   {^(gen_lane\[[4-7]\]\.|gen_stream\[1\]\.u_(west|east)_stage|rst_south|rst_bank_stage|bank_rst_n)}]
 set owner [dict create]
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]

@@ -115,3 +115,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped to scan flops after synthesis and stitched into 17 chains by location"
+
+# OWN CHECKS
+# The four-state reset check must catch a queue entry left out of the core reset.
+[[fault]]
+name = "fourstate_queue_reset"
+patch = "tests/cases/fourstate_queue_reset.patch"
+command = "bash scripts/fourstate.sh"
+says = "FOURSTATE FAIL"

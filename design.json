@@ -13,6 +13,7 @@
     "rtl/capbuf_sequencer.sv",
     "rtl/capbuf_allocator.sv",
     "rtl/capbuf_read_cluster.sv",
+    "rtl/capbuf_lane_link.sv",
     "rtl/capbuf_lane_combiner.sv",
     "rtl/capbuf_ahb_slave.sv",
     "rtl/capbuf_control.sv",

@@ -32,6 +32,7 @@
       "rtl/capbuf_sequencer.sv",
       "rtl/capbuf_allocator.sv",
       "rtl/capbuf_read_cluster.sv",
+      "rtl/capbuf_lane_link.sv",
       "rtl/capbuf_lane_combiner.sv",
       "rtl/capbuf.sv",
       "tb/capbuf_tb.sv"

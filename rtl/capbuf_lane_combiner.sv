@@ -75,22 +75,28 @@ module capbuf_lane_combiner #(
   // BANK OR
   // The OR runs as two chains along the bank row, one from each end, that meet at the output
   // register, so that an east-west cut of a strip carries one copy of the lane's 256 bits
-  // (Top floorplan). Keep holds each link of the chains through synthesis, which would
-  // otherwise balance the OR into a tree that gathers every bank's bits in one place.
-  (* keep *)
+  // (Top floorplan). The links are kit cells, because synthesis balanced a plain OR into trees
+  // that gathered four banks' bits in one place, and merged kept links into 3-input gates.
   logic [WEST_BANKS-1:0][255:0] west_chain;
-  (* keep *)
   logic [EAST_BANKS-1:0][255:0] east_chain;
 
   assign west_chain[0] = bank_data[0];
   assign east_chain[0] = bank_data[BANKS-1];
 
   for (genvar b = 1; b < WEST_BANKS; b++) begin : gen_west_chain
-    assign west_chain[b] = west_chain[b-1] | bank_data[b];
+    capbuf_lane_link u_link (
+      .chain_in  (west_chain[b-1]),
+      .bank_in   (bank_data[b]),
+      .chain_out (west_chain[b])
+    );
   end
 
   for (genvar b = 1; b < EAST_BANKS; b++) begin : gen_east_chain
-    assign east_chain[b] = east_chain[b-1] | bank_data[BANKS-1-b];
+    capbuf_lane_link u_link (
+      .chain_in  (east_chain[b-1]),
+      .bank_in   (bank_data[BANKS-1-b]),
+      .chain_out (east_chain[b])
+    );
   end
 
   assign data_or = west_chain[WEST_BANKS-1] | east_chain[EAST_BANKS-1];

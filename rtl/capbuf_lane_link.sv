@@ -1,0 +1,16 @@
+// One link of a lane's OR chain, built from kit cells so that synthesis keeps the chain's shape.
+module capbuf_lane_link (
+  input  logic [255:0] chain_in,
+  input  logic [255:0] bank_in,
+  output logic [255:0] chain_out
+);
+
+  for (genvar i = 0; i < 256; i++) begin : gen_bit
+    OR2x2_ASAP7_75t_R u_cell (
+      .A (chain_in[i]),
+      .B (bank_in[i]),
+      .Y (chain_out[i])
+    );
+  end
+
+endmodule

@@ -31,16 +31,29 @@ module capbuf_ingress (
     rst <= rst_in;
 
   logic         input_clock;
+  logic         match_clock;
   logic         data_clock;
+  logic         data_enable;   // copy of beat_valid for the data gate
   logic [127:0] beat_ref;
   logic [127:0] beat_fb;
 
   // INPUT REGISTER
+  // The valid, timestamp and tag feed the slot match in the read cluster, and the samples stay at the pins,
+  // so each side has its own gate and its own copy of the valid. Keep stops synthesis from merging the
+  // copies, which put the cluster's valid through an inverter at the west edge.
   always_ff @(posedge clk_core) begin
     if (rst)
       beat_valid <= 1'b0;
     else
       beat_valid <= obs_valid;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    if (rst)
+      data_enable <= 1'b0;
+    else
+      data_enable <= obs_valid;
   end
 
   capbuf_clock_gate u_input_gate (
@@ -53,6 +66,16 @@ module capbuf_ingress (
   always_ff @(posedge input_clock) begin
     beat_ref <= obs_ref;
     beat_fb <= obs_fb;
+  end
+
+  capbuf_clock_gate u_match_gate (
+    .clk         (clk_core),
+    .enable      (obs_valid),
+    .test_enable (scan_en),
+    .gated_clk   (match_clock)
+  );
+
+  always_ff @(posedge match_clock) begin
     beat_ts <= obs_ts;
     beat_tag <= obs_tag;
   end
@@ -60,7 +83,7 @@ module capbuf_ingress (
   // DATA REGISTER
   capbuf_clock_gate u_data_gate (
     .clk         (clk_core),
-    .enable      (beat_valid),
+    .enable      (data_enable),
     .test_enable (scan_en),
     .gated_clk   (data_clock)
   );

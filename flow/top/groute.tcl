@@ -12,10 +12,10 @@ set_global_routing_layer_adjustment M3 0.5
 set_global_routing_layer_adjustment M4-M7 0.15
 
 # GLOBAL ROUTE
-# The attempt is for congestion, so it stops after two rounds of rerouting (about 4 minutes each) and
-# reports where overflow stays.
+# The attempt is for congestion, so it reports where overflow stays. With two rounds of rerouting the
+# router left the write bus routed across the banks' interiors, where no track is free.
 file mkdir build/top/reports
-global_route -allow_congestion -congestion_iterations 2 -congestion_report_file build/top/reports/groute_congestion.rpt -verbose
+global_route -allow_congestion -congestion_iterations 5 -congestion_report_file build/top/reports/groute_congestion.rpt -verbose
 
 # TIMING ON GLOBAL ROUTES
 estimate_parasitics -global_routing

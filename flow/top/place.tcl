@@ -9,6 +9,11 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# SYNTHESIS BUFFERS
+# ABC buffers high fanout as chains of BUFx2, each driving nine loads and the next buffer; eight in a row
+# cost 800 ps on a slot's stream flag. They are removed, and repair builds trees by location instead.
+remove_buffers
+
 # PORT BUFFERS
 buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_R
 # Case analysis hides test_mode from buffer_ports, so it gets its buffer by name.
@@ -65,7 +70,7 @@ dict for {name boxes} $fence_boxes {
 # the west column, command_slot to a sequencer's ask_stream missed by 1,046 ps); the crossing itself has a
 # whole core period. Each region's copy of the core reset joins its region.
 set members [list \
-  cluster {^(u_read_cluster\.|u_control\.|gen_stream\[[01]\]\.u_ingress\.beat_(ts|tag|valid)|reader_(stage|enable))} \
+  cluster {^(u_read_cluster\.|u_control\.|gen_stream\[[01]\]\.u_ingress\.(beat_(ts|tag|valid)|u_match_gate)|reader_(stage|enable))} \
   west    {^(gen_stream\[[01]\]\.u_ingress\.|u_ahb_slave\.|u_reset_sync\.|rst_west|request_enable|bank_reset_n)} \
   north   {^(gen_lane\[[0-3]\]\.|gen_stream\[0\]\.u_(west|east)_stage|rst_north)} \
   south   {^(gen_lane\[[4-7]\]\.|gen_stream\[1\]\.u_(west|east)_stage|rst_south|rst_bank_stage|bank_rst_n)}]
@@ -216,14 +221,149 @@ proc move_into_fences {} {
 global_placement -skip_nesterov_place -density 0.45 -pad_left 1 -pad_right 1
 move_into_fences
 
+# LANE CHAINS
+# Each link of a lane's OR chain is placed in the first rows outside the bank's edge, at the bank pin that it
+# takes, and held there through global placement. Left free, the links spread between the banks and the lane
+# pins and repair buffered the long nets between them (91,361 buffers on 15,209 nets). The links of one bank
+# edge (1,024) are dealt to the twelve nearest rows in the order of their pins and packed left to right
+# around the taps, so that they overlap nothing and their wires spread over the strip's tracks.
+proc chain_link_pins {} {
+  global block
+  set links {}
+  foreach link [$block getInsts] {
+    if {![regexp {u_lane_combiner\.gen_(west|east)_chain\[\d+\]\.u_link\.} [string map {\\ {}} [$link getName]]]} continue
+    # Input B takes the link's own bank, A the chain from the previous bank.
+    foreach other [[[$link findITerm B] getNet] getITerms] {
+      if {[[[$other getInst] getMaster] isBlock]} {
+        lappend links [list [[$other getBBox] xCenter] [[$other getBBox] yCenter] $link]
+      }
+    }
+  }
+  return $links
+}
+
+proc place_lane_chains {} {
+  global block dbu row_y1 row_y2
+  set middle [expr {round(($row_y1 + $row_y2) / 2.0 * $dbu)}]
+  set north_rows {}
+  set south_rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= round(($row_y2 + 2.0) * $dbu)} { lappend north_rows [list [$box yMin] $row] }
+    if {[$box yMax] <= round(($row_y1 - 2.0) * $dbu)} { lappend south_rows [list [$box yMin] $row] }
+  }
+  set depth 12
+  set rows(north) [lmap entry [lrange [lsort -integer -index 0 $north_rows] 0 $depth-1] {lindex $entry 1}]
+  set rows(south) [lmap entry [lrange [lsort -integer -decreasing -index 0 $south_rows] 0 $depth-1] {lindex $entry 1}]
+
+  # Taps already stand in those rows.
+  set site [[lindex [$block getRows] 0] getSite]
+  set pitch [$site getWidth]
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend taps([$box yMin]) [list [$box xMin] [$box xMax]]
+  }
+
+  set links [lsort -integer -index 0 [chain_link_pins]]
+  set placed {}
+  set count 0
+  foreach side {north south} {
+    set next {}
+    foreach row $rows($side) { lappend next [[$row getBBox] xMin] }
+    set index 0
+    foreach entry $links {
+      lassign $entry x y link
+      if {($y > $middle) != ($side eq "north")} continue
+      set slot [expr {$index % $depth}]
+      set row [lindex $rows($side) $slot]
+      set row_box [$row getBBox]
+      set width [[$link getMaster] getWidth]
+      set origin [$row_box xMin]
+      set left [expr {max([lindex $next $slot], $origin + (($x - $width / 2 - $origin) / $pitch) * $pitch)}]
+      set blocked 1
+      set row_taps {}
+      if {[info exists taps([$row_box yMin])]} { set row_taps $taps([$row_box yMin]) }
+      while {$blocked} {
+        set blocked 0
+        foreach tap $row_taps {
+          lassign $tap tap_left tap_right
+          if {$left < $tap_right && $left + $width > $tap_left} {
+            set left [expr {$origin + (($tap_right - $origin + $pitch - 1) / $pitch) * $pitch}]
+            set blocked 1
+          }
+        }
+      }
+      $link setOrient [$row getOrient]
+      $link setLocation $left [$row_box yMin]
+      $link setPlacementStatus FIRM
+      lset next $slot [expr {$left + $width}]
+      lappend placed $link
+      incr index
+      incr count
+    }
+  }
+  puts "lane chain links held at their bank pins: $count"
+  return $placed
+}
+set chain_links [place_lane_chains]
+
 # The placement is driven by wirelength alone. Buffers that a timing-driven round keeps join no fence, and
 # the placer pushed them out of every fence, so the wirelength went from 5 to 20 m within ten iterations;
 # with the rounds kept virtual, each still took 10 minutes of buffer removal.
 global_placement -skip_initial_place -density 0.45 -pad_left 1 -pad_right 1
 
+# SPARE CELLS
+# Spares for the B0 change stand on a grid over the read cluster: 320 gates and 16 scan flops, every input
+# tied low by a tie cell for each group of eight, whose nets repair leaves alone. The gates are dont_touch;
+# the flops are left free, because a dont_touch flop stops the tree builder, and their clock pins are tied
+# too until an ECO uses them.
+set spare_mix {NAND2x1 60 NOR2x1 60 AOI22x1 40 OAI22x1 40 INVx1 40 AND2x2 20 OR2x2 20 XNOR2x1 20 BUFx2 20 SDFHx1 16}
+set spares {}
+foreach {cell count} $spare_mix {
+  for {set k 0} {$k < $count} {incr k} { lappend spares ${cell}_ASAP7_75t_R }
+}
+set columns 20
+set rows_used [expr {([llength $spares] + $columns - 1) / $columns}]
+set x_step [expr {($cluster_x2 - $cluster_x1) / ($columns + 1)}]
+set y_step [expr {($cluster_y2 - $cluster_y1) / ($rows_used + 1)}]
+set tie_master [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R]
+set tie_nets {}
+set index 0
+foreach master_name $spares {
+  set master [[ord::get_db] findMaster $master_name]
+  set x [expr {$cluster_x1 + (($index % $columns) + 1) * $x_step}]
+  set y [expr {$cluster_y1 + (($index / $columns) + 1) * $y_step}]
+  if {$index % 8 == 0} {
+    set tie [odb::dbInst_create $block $tie_master spare_tie_[expr {$index / 8}]]
+    set tie_net [odb::dbNet_create $block spare_tie_[expr {$index / 8}]]
+    [$tie findITerm L] connect $tie_net
+    lappend tie_nets $tie_net
+    $tie setLocation [expr {round($x * $dbu)}] [expr {round(($y - 1.0) * $dbu)}]
+    $tie setPlacementStatus PLACED
+    $fence_group(cluster) addInst $tie
+  }
+  set spare [odb::dbInst_create $block $master spare_$index]
+  foreach iterm [$spare getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} { $iterm connect $tie_net }
+  }
+  $spare setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $spare setPlacementStatus PLACED
+  $fence_group(cluster) addInst $spare
+  if {![string match SDF* $master_name]} { $spare setDoNotTouch 1 }
+  incr index
+}
+foreach net $tie_nets {
+  $net setDoNotTouch 1
+}
+puts "spare cells: $index, tie cells: [llength $tie_nets]"
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
+foreach link $chain_links {
+  $link setPlacementStatus PLACED
+}
 # The placer holds a fenced cell inside its fence only by density, so the cells that their nets pulled out
 # (about 1,500) are put back before legalization.
 move_into_fences

@@ -17,3 +17,6 @@ top_a0_place_pass1,0f38296,capbuf,global_route,-0.520,-364.0,,525930,,,111848,"g
 top_a0_place_pass2,4f07988,capbuf,place,-1.319,-2412.8,0.056,,,,106335,"fenced, wirelength-driven, bank's routed views; nine tenths of TNS is the synchronous reset crossing the die in one cycle"
 top_a0_place_pass2,4f07988,capbuf,synth,,,,,,8646,60226,"logic count (cells less BUF and TIE) on the reworked RTL; 66077 cells, 8748 inverters; limit 54000"
 top_a0_place_pass2,4f07988,capbuf,global_route,-2.434,-4901.714,0.055,695062,,17529,106335,"two rerouting rounds; adjustment M2 0.65, M3 0.5, M4-M7 0.15; M2 200k, M4 306k, M6 120k; area without macros"
+top_a0_place3,e1553b5,capbuf,synth,,,,,,,69070,"logic count on the reworked RTL (reset copies, OR2 chain links, ingress valid copy); 75091 cells"
+top_a0_place3,e1553b5,capbuf,place,-0.785,-376.98,0.047,,,129792,,"fenced, links held at bank pins, ABC buffers removed, 15424 repair buffers, 336 spares; die 1266 x 452"
+top_a0_place3,e1553b5,capbuf,global_route,-0.983,-1169.18,0.048,282485,,,,"five rounds; M4 125857, M2 77861, M6 42274; bands at y 425-431 and 239-246"

@@ -55,8 +55,9 @@ proc clock_source {net} {
 }
 
 set flops {clk_core {} clk_fabric {}}
+# Spare flops have every input tied until an ECO uses them, so they join no chain.
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $scan_master} {
+  if {[[$inst getMaster] getName] ne $scan_master || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock [clock_source [[$inst findITerm CLK] getNet]]

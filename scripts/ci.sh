@@ -29,7 +29,7 @@ step model_tests python3 -m pytest -q tests/test_model.py
 step cases_current bash scripts/check_cases.sh
 
 # FUNCTION
-step top_function signoff run signoff/capbuf.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff_top
+step top_function signoff run signoff/capbuf.toml --only lock,design,bench,coverage,mutants,faults -j 4 --out build/ci/signoff_top
 step b0_rtl make b0-rtl
 step b0_function signoff run signoff/capbuf_b0.toml --only lock,design,bench --out build/ci/signoff_b0
 step fourstate bash scripts/fourstate.sh

@@ -4,6 +4,8 @@ create_clock -name clk_fabric -period 3333 [get_ports clk_fabric]
 set_clock_uncertainty -setup 33 [get_clocks clk_core]
 set_clock_uncertainty -setup 100 [get_clocks clk_fabric]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_fabric}]
+# The trees are built to this bound at SS, so clock pins stay under 60 ps at TT.
+set_max_transition -clock_path 80 [get_clocks {clk_core clk_fabric}]
 
 # TEST CONTROLS
 # Functional mode holds the scan controls at their inactive values.

@@ -346,7 +346,7 @@ the two levels add, we give the bank 1% and the top 2%, at 5 mW per SRAM.
 The requirements give no feed pitch, so we model the chip's grid as M9 straps
 40 um apart for each rail, VDD and VSS alternating every 20 um, that land on
 the top's M8 straps (1.6 um wide, 21.6 um apart for the pair). Each crossing
-is a feed point, 662 for each rail; ``scripts/power_sources.tcl`` writes them
+is a feed point (672 for VDD and 651 for VSS); ``scripts/power_sources.tcl`` writes them
 into the sign-off configuration.
 
 Timing

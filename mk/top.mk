@@ -1,4 +1,4 @@
-# TOP LEVEL: SYNTHESIS THROUGH GLOBAL ROUTE
+# TOP LEVEL
 # Each stage reruns only when the hash of its inputs changes, and restarts from the previous stage's database.
 TOP_ROOT := $(abspath .)
 TOP_BUILD := build/top
@@ -24,9 +24,10 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* 
 TOP_OPENROAD = cd $(TOP_ROOT) && TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_LIB=$(TOP_BANK_LIB) QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -threads $(TOP_THREADS) -exit -log
 
-# Writes the hash of a stage's inputs, touching the file only when the hash changes.
+# Writes the hash of a stage's inputs, touching the file only when the hash changes. The bank's files are hashed
+# but are no prerequisites, so that no top target rebuilds the bank.
 define top_stamp
-$(TOP_BUILD)/stamps/$(1).sha: $(2) FORCE
+$(TOP_BUILD)/stamps/$(1).sha: $(filter-out build/bank/%,$(2)) FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -38,6 +39,7 @@ $(eval $(call top_stamp,floorplan,$(TOP_BUILD)/synth.v $(TOP_BANK_LEF) $(TOP_BAN
 $(eval $(call top_stamp,pdn,$(TOP_BUILD)/floorplan.odb flow/top/pdn.tcl))
 $(eval $(call top_stamp,place,$(TOP_BUILD)/pdn.odb $(TOP_BANK_LIB) flow/top/libraries.tcl flow/top/place.tcl $(TOP_SDC)))
 $(eval $(call top_stamp,groute,$(TOP_BUILD)/place.odb flow/top/libraries.tcl flow/top/groute.tcl flow/top/violations.tcl))
+$(eval $(call top_stamp,scan,$(TOP_BUILD)/place.odb flow/top/scan_stitch.tcl))
 
 # One corner a session, since with several loaded every view gets the slow clock-to-output.
 $(TOP_BUILD)/views/capbuf_bank_%.lib: $(TOP_BUILD)/stamps/views.sha
@@ -66,6 +68,13 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/stamps/place.sha
 $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/stamps/groute.sha
 	$(TOP_OPENROAD) $(TOP_BUILD)/groute.log flow/top/groute.tcl
 
+# Chains 0 to 15 pass through the banks' chains, whose lengths come from the bank's stitch log.
+$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/stamps/scan.sha
+	$(TOP_OPENROAD) $(TOP_BUILD)/scan.log flow/top/scan_stitch.tcl
+
+.PHONY: top-scan
+top-scan: $(TOP_BUILD)/scan.odb
+
 # Placed cells, banks, fences and keep-out, and the gcells that global routing left overflowed.
 top-image: $(TOP_BUILD)/groute.odb
 	klayout -b -nc -r flow/top/image.py -rd definition=$(TOP_BUILD)/groute.def -rd fences=$(TOP_BUILD)/place_global.def \
@@ -85,3 +94,62 @@ top-check-floorplan: $(TOP_BUILD)/place.odb
 
 top-early: $(TOP_BUILD)/place.odb
 	signoff run signoff/capbuf.toml -j $(TOP_THREADS) -D bank_views=$(TOP_BANK_VIEWS) --early $(TOP_BUILD)/place.odb
+
+# CLOCK TREE, ROUTING AND FINAL DATABASE
+# From the scan-stitched database. The stage scripts take their folder from TOP_BUILD_DIR, and the detailed
+# router its thread count from TOP_THREADS.
+TOP_MODES := constraints/capbuf/func.sdc constraints/capbuf/shift.sdc constraints/capbuf/capture.sdc constraints/capbuf/interfaces.sdc
+TOP_BANK_LIBS = $(TOP_BANK_LIB) $(TOP_BANK_VIEWS)/capbuf_bank_ff.lib
+TOP_STAGE = cd $(TOP_ROOT) && TOP_BUILD_DIR=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) TOP_BANK_LEF=$(TOP_BANK_LEF) \
+	TOP_BANK_LIB=$(TOP_BANK_LIB) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit -log
+
+$(eval $(call top_stamp,cts,$(TOP_BUILD)/scan.odb $(TOP_BANK_LIBS) flow/top/cts.tcl $(TOP_MODES)))
+$(eval $(call top_stamp,route,$(TOP_BUILD)/cts.odb $(TOP_BANK_LIBS) flow/top/route.tcl $(TOP_MODES)))
+$(eval $(call top_stamp,final,$(TOP_BUILD)/route.odb $(TOP_BANK_LIBS) flow/top/final.tcl $(TOP_MODES)))
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/stamps/cts.sha
+	$(TOP_STAGE) $(TOP_BUILD)/cts.log flow/top/cts.tcl
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/stamps/route.sha
+	$(TOP_STAGE) $(TOP_BUILD)/route.log flow/top/route.tcl
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/stamps/final.sha
+	$(TOP_STAGE) $(TOP_BUILD)/final.log flow/top/final.tcl
+
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb ;
+
+# Detailed routing again from the database saved after global route and repair.
+top-route-detail:
+	TOP_ROUTE_START=detail $(TOP_STAGE) $(TOP_BUILD)/route_detail.log flow/top/route.tcl
+
+# GDS
+# The kit's cells, the bank's layout and the top's DEF. The SRAM inside the bank has no layout in the kit and
+# stays an empty cell, a black box for the checks. The technology file finds its LEFs relative to the DEF's
+# folder, so it is written there. The DEF is in nm on the technology file's 0.25 nm grid, and the keep-out's
+# routing obstructions have no layer in the stream, so the reader's notes on both are expected.
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_PLATFORM)/lef/fakeram_256x128.lef $(abspath $(TOP_BANK_LEF))
+TOP_GDS_CELLS := $(TOP_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(TOP_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds
+TOP_BANK_GDS := build/bank/views/capbuf_bank.gds
+
+$(eval $(call top_stamp,gds,$(TOP_BUILD)/final.def $(TOP_BANK_GDS) $(TOP_BANK_LEF)))
+
+$(TOP_BUILD)/klayout.lyt: $(TOP_PLATFORM)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
+	sed -i 's|<layer-properties_file>.*</layer-properties_file>|<layer-properties_file>$(TOP_PLATFORM)/KLayout/asap7.lyp</layer-properties_file>|' $@
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/gds.sha $(TOP_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=capbuf -rd in_def=$(TOP_BUILD)/final.def \
+		-rd in_files="$(TOP_GDS_CELLS) $(TOP_BANK_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/klayout.lyt \
+		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/gds.log 2>&1 || { rm -f $@; tail -n 20 $(TOP_BUILD)/gds.log; exit 1; }
+	@if grep -i "warn" $(TOP_BUILD)/gds.log | grep -v -e GDS_ALLOW_EMPTY -e "DEF UNITS does not match reader DBU" \
+		-e "purpose 'BLK' - layer is ignored"; then \
+		rm -f $@; exit 1; fi
+
+.PHONY: top-cts top-route top-route-detail top-final top-gds
+top-cts: $(TOP_BUILD)/cts.odb
+top-route: $(TOP_BUILD)/route.odb
+top-final: $(TOP_BUILD)/final.odb
+top-gds: $(TOP_BUILD)/final.gds

@@ -1,0 +1,118 @@
+set build [expr {[info exists ::env(TOP_BUILD_DIR)] ? $::env(TOP_BUILD_DIR) : "build/top"}]
+if {[info exists ::env(TOP_THREADS)]} {
+  set_thread_count $::env(TOP_THREADS)
+}
+# A detailed route can restart from the database saved after global route.
+set start [expr {[info exists ::env(TOP_ROUTE_START)] ? $::env(TOP_ROUTE_START) : "global"}]
+
+# LIBERTY AT SS AND FF
+set platform $::env(FLOW_HOME)/platforms/asap7
+source $platform/liberty_suppressions.tcl
+set bank_views [file dirname $::env(TOP_BANK_LIB)]
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach vt {R L} {
+    dict for {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+      read_liberty -corner $corner [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${date}.lib*] 0]
+    }
+  }
+  read_liberty -corner $corner $bank_views/capbuf_bank_[string tolower $corner].lib
+}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFLQ* DFF*_L DHL*_L DLL*_L}
+file mkdir $build/reports
+
+# LAYERS
+# Signals route on M2 to M7, clocks from M4 up. The detailed router needs most of M2 and half of M3 for pin
+# access, so global routing leaves them that share and takes the upper layers nearly whole.
+proc set_layers {} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2 0.65
+  set_global_routing_layer_adjustment M3 0.5
+  set_global_routing_layer_adjustment M4-M7 0.15
+}
+
+proc slack_by_corner {} {
+  set lines {}
+  foreach corner {SS FF} {
+    set scene [sta::find_scene $corner]
+    lappend lines [format "%s: setup %.1f ps, tns %.1f ps, hold %.1f ps" $corner \
+      [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+  }
+  return [join $lines \n]
+}
+
+if {$start eq "global"} {
+  read_db $build/cts.odb
+  set_layers
+
+  # The port budgets count from the mean arrival at the registers of the built tree. The flow leaves
+  # scan_en free, so that hold on the shift paths is repaired with the rest.
+  proc read_mode {mode} {
+    read_sdc constraints/capbuf/$mode.sdc
+    unset_case_analysis [get_ports scan_en]
+  }
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  read_mode func
+  set_dont_use $dont_use
+  unset_dont_use HB1xp67_ASAP7_75t_R
+
+  # GLOBAL ROUTE
+  # A trial on a congested placement may pass TOP_GROUTE_ALLOW_CONGESTION=1 and fewer rounds, to see the
+  # steps that follow; a real run stops on overflow.
+  set rounds [expr {[info exists ::env(TOP_GROUTE_ITERATIONS)] ? $::env(TOP_GROUTE_ITERATIONS) : 50}]
+  set allow [expr {[info exists ::env(TOP_GROUTE_ALLOW_CONGESTION)] && $::env(TOP_GROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+  pin_access
+  global_route {*}$allow -congestion_iterations $rounds -congestion_report_file $build/reports/route_congestion.rpt -verbose
+
+  # REPAIR ON GLOBAL-ROUTE PARASITICS
+  set setup_margin 10
+  set hold_margin 5
+  set hold_buffer_percent 50
+  # A trial on a placement far from timing may limit setup repair to a share of the failing endpoints
+# (TOP_REPAIR_TNS, in percent).
+set repair_tns [expr {[info exists ::env(TOP_REPAIR_TNS)] ? $::env(TOP_REPAIR_TNS) : 100}]
+# TOP_REPAIR_ITERATIONS bounds each setup repair, which on a placement far from timing spends most of an
+# hour on endpoints that it cannot mend.
+set repair_limit [expr {[info exists ::env(TOP_REPAIR_ITERATIONS)] ? [list -max_iterations $::env(TOP_REPAIR_ITERATIONS)] : {}}]
+  estimate_parasitics -global_routing
+  puts "global route: [slack_by_corner]"
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns {*}$repair_limit -verbose
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+  read_mode shift
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+  read_mode func
+
+  # Only the nets that repair touched are routed again.
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental {*}$allow -congestion_report_file $build/reports/route_congestion_repair.rpt
+  global_connect
+
+  # ANTENNAS
+  # The kit has no antenna rules and no diode cell, so there is only the check.
+  check_antennas -report_file $build/reports/route_global_antennas.rpt
+
+  estimate_parasitics -global_routing
+  puts "repaired: [slack_by_corner]"
+  write_db $build/route_global.odb
+} else {
+  read_db $build/route_global.odb
+  set_layers
+}
+
+# DETAILED ROUTE
+# A trial may stop the router after a few iterations with TOP_DROUTE_ITERATIONS.
+set iterations [expr {[info exists ::env(TOP_DROUTE_ITERATIONS)] ? [list -droute_end_iter $::env(TOP_DROUTE_ITERATIONS)] : {}}]
+detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/route_maze.log -verbose 1 {*}$iterations
+check_antennas -report_file $build/reports/route_antennas.rpt
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+write_db $build/route.odb

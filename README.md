@@ -10,40 +10,49 @@ Revision A0 is the base; revision B0 (early read) is a functional ECO on it.
 
 ![Routed bank partition](doc/images/bank_routed.png)
 
-The fenced placement of the top (banks in blue, keep-out in green) is in
+The placed top (banks in blue, keep-out in green, fences in orange) is in
 `doc/images/top_placed.png`.
 
-The design is **not signed off**. The open items stand in `signoff/pending`
-with their figures. The bank partition's last full sign-off run was OPEN with
-26 checks passing and only its gate-level runs open; those pass since the
-bench holds the core in reset through its random start (a separate
-`--only gatesim` run), but no single full run of the bank has passed yet. The
-top level is placed, not routed.
+The design is **not signed off**. The bank partition passed its full
+sign-off (`signoff run signoff/capbuf_bank.toml`: SIGNOFF PASS, 27 checks,
+runs/bank_a0_signoff3.rst). The top level is placed, scan-stitched and has
+its clock tree; its routing, GDS and sign-off are the open items, which stand
+in `signoff/pending` with their figures. The top misses timing in the read
+cluster's deep logic and is over its cell count.
+
+Where `signoff` does not measure something, the project's own checks stand
+beside it: `scripts/fourstate.sh` (four-state reset), `make scan-shift-bank`
+and `make scan-shift-top` (scan shift through every chain),
+`make flat-timing` (both levels flat), `make top-clock-report`,
+`make check-final-bank` and `make check-final-top` (SLVT share, utilization,
+channels and keep-out on the final layout). Each is seen to fail on a planted
+bad input (tests/cases/README.rst).
 
 ## Targets and results
 
 Figures come from the runs named in the last column, each listed in
 `runs/runs.csv` with its commit; "bank sign-off" is the full `signoff run` of
-the bank (runs/bank_a0_signoff2.rst), "bench" the top's bench under
-`signoff run --only bench` on the same sources.
+the bank (runs/bank_a0_signoff3.rst), "bench" the top's bench under
+`signoff run --only bench` on the same sources, "top pass 3" the top's
+third pass (runs/top_a0_place3.rst).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| `clk_core` 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | bank: +10.8 ps after routing; top: -232 ps at the first placement, -1,319 ps at the fenced one, where the synchronous reset crosses the die in one cycle (not met) | bank sign-off; top_a0_place_pass1 and pass2 |
-| hold at SS and FF, 8 ps uncertainty | bank: +3.8 ps SS, +0.4 ps FF; top: not routed | bank sign-off |
-| `clk_fabric` 300 MHz, 100 ps setup uncertainty | top only; placed timing of the AHB paths met (+478 ps) | top_a0_place pass 1 |
+| `clk_core` 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | bank: +10.8 ps after routing; top: -785 ps placed, -983 ps at global route (read cluster logic depth; not met) | bank sign-off; top pass 3 |
+| hold at SS and FF, 8 ps uncertainty | bank: +3.8 ps SS, +0.4 ps FF; top: +5.8 ps SS, +3.8 ps FF after the tree (placement parasitics) | bank sign-off; top pass 3 |
+| `clk_fabric` 300 MHz, 100 ps setup uncertainty | AHB paths met at placement | top pass 3 |
 | aggregate throughput, at least 6 beats per cycle | 7.969 | bench `workload` |
 | one reader, at least 0.99 beats per cycle | 1.000 | bench `workload` |
 | read latency at most 8 cycles | 7, and 8 when the first beat meets a write | bench `workload` |
 | 8 banks, 32 SRAM macros | 8 banks, 32 `fakeram_256x128` | RTL |
-| partition utilization 52% at start | 51.7% at start, 53.9% routed | bank sign-off |
+| partition utilization 52% at start | 51.7% at start, 53.9% routed | bank sign-off, `make check-final-bank` |
 | channels at most 12 um, away from the keep-out | 9.7 to 10.1 um; nearest channel 25 um from the keep-out | `scripts/check_top_floorplan.tcl` |
 | keep-out 30 x 30 um, no cells, no routing below M5 | placement blockage and M1 to M4 obstructions | `scripts/check_top_floorplan.tcl` |
 | partitions on M1 to M6, top on M1 to M7 | bank routed on M2 to M6; top set to M7 | bank sign-off |
-| SLVT at most 25% of cells | 0% (RVT and LVT only) | flow settings |
+| SLVT at most 25% of cells | bank 0% (RVT and LVT only) | `make check-final-bank` |
 | static IR drop at most 3% per rail (bank 1%, top 2%) | bank 0.33% at 5 mW per SRAM; top not run | bank sign-off |
-| planned cells: 38,000 per bank, 36,000 at top (at most 1.5 times) | bank 7,382 logic cells; top 60,226 (over 54,000) | bank sign-off; top_a0_place_pass2 |
-| about 170,000 placed cells | 200,335: 8 x 11,750 in the routed banks and 106,335 in the fenced top placement (taps aside) | bank sign-off; top_a0_place_pass2 |
+| planned cells: 38,000 per bank, 36,000 at top (at most 1.5 times) | bank 7,382 logic cells; top 69,070 (over 54,000) | bank sign-off; top pass 3 |
+| about 170,000 placed cells | 8 x 11,750 in the routed banks and about 130,000 in the top after its tree | bank sign-off; top pass 3 |
 | B0 patch at most 400 top cells | about 210 gates changed, +179 cells by resynthesis (estimate) | cluster rework |
 
 ## Layout
@@ -78,7 +87,9 @@ Debian's `rumur` and a C compiler; `python3 -m pytest` runs the model tests.
 | `make model` | the Murphi models, outside CI (about 7 minutes) |
 | `make cases` | regenerates the trace cases from the reference model |
 | `make bank-place`, `make bank-final` | the bank through global placement, or to the routed database |
-| `make top-place` | the top through global placement |
+| `make top-place`, `make top-scan`, `make top-cts`, `make top-route`, `make top-final`, `make top-gds` | the top's stages, each from the previous stage's database |
+| `make flat-timing`, `make top-clock-report`, `make check-final-top` | the top's own checks on its final database |
+| `make scan-shift-bank`, `make scan-shift-top` | scan shift simulation of a level's final netlist |
 | `make b0-rtl` | applies the B0 patch to a copy of the RTL under `build/b0/` |
 
 `build/` is a link to a folder under `/var/cache` or a plain folder; every

@@ -182,6 +182,19 @@ group, so that registers on port paths stay within 30 ps of the mean arrival
 at every corner. Each bank builds its own tree from the centre of its south
 edge, and the top tree is balanced to the banks' insertion delay.
 
+As built, the top's tree is a ``BUFx12`` trunk from the west pin, south of
+the bank row, to a root at the mouth of the channel between banks 3 and 4.
+From the root an equal-length branch tree reaches the eight bank clock pins,
+and one line goes to each register region (the west column in halves, the
+strips in eighths), each with its own head buffer and tree. Clock gates are
+cloned so that each copy drives at most 12 flops. Delay buffers ahead of each
+region's head bring its registers to the banks' registers (the bank pin's
+arrival plus the insertion delay of the bank's view, 249 ps at SS and 143 ps
+at FF). After the tree, on placement parasitics, the banks' registers see the
+clock at 1,469 ps at SS and the top's gated registers at 1,472 ps on average
+(1,391 to 1,516 ps); a few free registers arrive as early as 962 ps. The
+insertion delay is large because the trunk alone crosses 700 um.
+
 ``clk_fabric`` (300 MHz, asynchronous) clocks only the AHB slave and its
 registers in the west column. Commands and status reads cross by a
 four-phase request and acknowledge handshake with the data held, and each

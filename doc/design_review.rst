@@ -32,7 +32,7 @@ passed, and the item stands in signoff/pending.
      - Gated slot and queue registers skip the synchronous reset and keep a random state, so ``rdreq0_ready`` is unknown after reset.
      - serious
      - Every gate over a reset flop has the reset in its enable.
-     - four-state run (``scripts/fourstate.sh``); bench ``reset_both`` from random inputs; gate-level runs planned
+     - four-state run (``scripts/fourstate.sh``, sign-off fault ``fourstate_queue_reset``); bench ``reset_both`` from random inputs; bank gate-level runs (bank sign-off ``gatesim``); the top's gate-level runs open
    * - R3
      - A B0 window over a capture that ends in a part row never gets its last beats, because that row is never committed.
      - serious
@@ -102,12 +102,12 @@ passed, and the item stands in signoff/pending.
      - A west-fed trunk leaves the west registers 90 ps from the mean at FF.
      - moderate
      - Trunk to a root mid-row, equal branches on M6 and M7.
-     - ``scripts/clock_report.tcl`` on the bank; the top's tree is planned
+     - ``scripts/clock_report.tcl`` on the bank; ``scripts/top_clock_report.tcl`` on the top (open until the top is routed; after its tree the top's registers spread over 962 to 1,534 ps at SS)
    * - R17
      - The bank's pin layer was named twice and a feed pitch was invented.
      - minor
      - Signal pins on M5, supply pins on M6; the feed pitch is ours to state.
-     - ``scripts/check_floorplan.tcl`` (pin layers); IR run planned
+     - ``scripts/check_floorplan.tcl`` (pin layers); feed pitch stated in the specification and written by ``scripts/power_sources.tcl``; the top's IR run open
    * - S1
      - Re-arming a slot while a window on it is in service serves the new capture's samples as the old window's.
      - serious
@@ -127,7 +127,7 @@ passed, and the item stands in signoff/pending.
      - The top's IR check has no load for the SRAMs inside the banks.
      - serious
      - None needed in the limits: sign-off adds each hardened bank's own power (its four SRAMs at 5 mW and its logic) at the top.
-     - the top's IR run (planned)
+     - the top's IR run (open until the top is routed)
    * - S5
      - A command interrupted by a core reset runs after the reset.
      - serious

@@ -20,3 +20,4 @@ top_a0_place_pass2,4f07988,capbuf,global_route,-2.434,-4901.714,0.055,695062,,17
 top_a0_place3,e1553b5,capbuf,synth,,,,,,,69070,"logic count on the reworked RTL (reset copies, OR2 chain links, ingress valid copy); 75091 cells"
 top_a0_place3,e1553b5,capbuf,place,-0.785,-376.98,0.047,,,129792,,"fenced, links held at bank pins, ABC buffers removed, 15424 repair buffers, 336 spares; die 1266 x 452"
 top_a0_place3,e1553b5,capbuf,global_route,-0.983,-1169.18,0.048,282485,,,,"five rounds; M4 125857, M2 77861, M6 42274; bands at y 425-431 and 239-246"
+top_a0_cts,a591894,capbuf,cts,-1.612,-852.85,0.0058,,,,,"tree balanced to the banks (registers 1391-1516 ps gated, banks 1469 ps at SS); 5615 hold buffers; setup repair bounded (5% of endpoints, 250 iterations); worst path rst_core_n to rdreq7_ready; FF hold +3.8 ps"

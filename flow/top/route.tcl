@@ -67,6 +67,13 @@ if {$start eq "global"} {
   # steps that follow; a real run stops on overflow.
   set rounds [expr {[info exists ::env(TOP_GROUTE_ITERATIONS)] ? $::env(TOP_GROUTE_ITERATIONS) : 50}]
   set allow [expr {[info exists ::env(TOP_GROUTE_ALLOW_CONGESTION)] && $::env(TOP_GROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+  # The global router drops a congested net's non-default rule and then reruns all its rounds, six nets at
+  # a time (20 minutes a time here), so the trunk's double spacing is taken off before it starts.
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
   pin_access
   global_route {*}$allow -congestion_iterations $rounds -congestion_report_file $build/reports/route_congestion.rpt -verbose
 

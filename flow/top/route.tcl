@@ -87,9 +87,15 @@ set repair_tns [expr {[info exists ::env(TOP_REPAIR_TNS)] ? $::env(TOP_REPAIR_TN
 # TOP_REPAIR_ITERATIONS bounds each setup repair, which on a placement far from timing spends most of an
 # hour on endpoints that it cannot mend.
 set repair_limit [expr {[info exists ::env(TOP_REPAIR_ITERATIONS)] ? [list -max_iterations $::env(TOP_REPAIR_ITERATIONS)] : {}}]
+  write_db $build/route_groute.odb
   estimate_parasitics -global_routing
   puts "global route: [slack_by_corner]"
-  repair_design
+
+  # On global-route parasitics repair_design had not finished its first pass over 114,418 nets after
+  # 15 minutes, so it runs only when TOP_GROUTE_REPAIR_DESIGN is set; the tree stage has repaired slew.
+  if {[info exists ::env(TOP_GROUTE_REPAIR_DESIGN)] && $::env(TOP_GROUTE_REPAIR_DESIGN)} {
+    repair_design
+  }
   repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns {*}$repair_limit -verbose
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
   read_mode shift

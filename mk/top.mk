@@ -122,6 +122,10 @@ $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD
 top-route-detail:
 	TOP_ROUTE_START=detail $(TOP_STAGE) $(TOP_BUILD)/route_detail.log flow/top/route.tcl
 
+# Detailed routing straight from the database saved after global route, without repair on its parasitics.
+top-route-from-groute:
+	TOP_ROUTE_START=groute $(TOP_STAGE) $(TOP_BUILD)/route_detail.log flow/top/route.tcl
+
 # GDS
 # The kit's cells, the bank's layout and the top's DEF. The SRAM inside the bank has no layout in the kit and
 # stays an empty cell, a black box for the checks. The technology file finds its LEFs relative to the DEF's
@@ -148,7 +152,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/gds.sha $(TOP_BUILD)/klayout.lyt
 		-e "purpose 'BLK' - layer is ignored"; then \
 		rm -f $@; exit 1; fi
 
-.PHONY: top-cts top-route top-route-detail top-final top-gds
+.PHONY: top-cts top-route top-route-detail top-route-from-groute top-final top-gds
 top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/route.odb
 top-final: $(TOP_BUILD)/final.odb

@@ -2,7 +2,8 @@ set build [expr {[info exists ::env(TOP_BUILD_DIR)] ? $::env(TOP_BUILD_DIR) : "b
 if {[info exists ::env(TOP_THREADS)]} {
   set_thread_count $::env(TOP_THREADS)
 }
-# A detailed route can restart from the database saved after global route.
+# A detailed route can restart from the database saved after global route and repair (TOP_ROUTE_START=detail)
+# or from the one saved right after global route (TOP_ROUTE_START=groute).
 set start [expr {[info exists ::env(TOP_ROUTE_START)] ? $::env(TOP_ROUTE_START) : "global"}]
 
 # LIBERTY AT SS AND FF
@@ -115,6 +116,11 @@ set repair_limit [expr {[info exists ::env(TOP_REPAIR_ITERATIONS)] ? [list -max_
   estimate_parasitics -global_routing
   puts "repaired: [slack_by_corner]"
   write_db $build/route_global.odb
+} elseif {$start eq "groute"} {
+  # Straight from global route, without repair: hold repair on global-route parasitics made no progress in
+  # 12 minutes (100 iterations, 2,726 endpoints, the worst at a bank's write input).
+  read_db $build/route_groute.odb
+  set_layers
 } else {
   read_db $build/route_global.odb
   set_layers

@@ -329,6 +329,7 @@ set x_step [expr {($cluster_x2 - $cluster_x1) / ($columns + 1)}]
 set y_step [expr {($cluster_y2 - $cluster_y1) / ($rows_used + 1)}]
 set tie_master [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R]
 set tie_nets {}
+set kept_spares {}
 set index 0
 foreach master_name $spares {
   set master [[ord::get_db] findMaster $master_name]
@@ -350,8 +351,13 @@ foreach master_name $spares {
   $spare setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $spare setPlacementStatus PLACED
   $fence_group(cluster) addInst $spare
-  if {![string match SDF* $master_name]} { $spare setDoNotTouch 1 }
+  if {![string match SDF* $master_name]} { lappend kept_spares $spare }
   incr index
+}
+# global_connect skips dont_touch cells, so the spares take their supply pins before they are marked.
+global_connect
+foreach spare $kept_spares {
+  $spare setDoNotTouch 1
 }
 foreach net $tie_nets {
   $net setDoNotTouch 1

@@ -54,3 +54,17 @@ Global route
 - Five rounds left 290,800 overflows (M4 and M2 most), in the same two bands
   as at placement. On global-route parasitics the worst setup at SS is
   -1,467 ps and the worst hold -289 ps, before repair.
+
+Detailed route
+--------------
+
+- Hold repair on the global-route parasitics made no progress in 12 minutes
+  (100 iterations over 2,726 endpoints, the worst -284 ps at bank 3's
+  ``wr1_ref[16]``), so detailed routing starts straight from the database
+  saved after global route (``make top-route-from-groute``), and hold stays
+  as the tree stage left it on placement parasitics.
+- With 14 threads the router's first iteration reached 20% after 11 minutes
+  with 121,022 violations and 31 GB of memory, and was stopped: at that rate
+  one iteration takes about 55 minutes, and eight would not fit the session.
+  The run was restarted with one iteration and 12 threads, to give a routed
+  database however dirty; its result is in the table when it exists.

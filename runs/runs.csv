@@ -21,3 +21,5 @@ top_a0_place3,e1553b5,capbuf,synth,,,,,,,69070,"logic count on the reworked RTL 
 top_a0_place3,e1553b5,capbuf,place,-0.785,-376.98,0.047,,,129792,,"fenced, links held at bank pins, ABC buffers removed, 15424 repair buffers, 336 spares; die 1266 x 452"
 top_a0_place3,e1553b5,capbuf,global_route,-0.983,-1169.18,0.048,282485,,,,"five rounds; M4 125857, M2 77861, M6 42274; bands at y 425-431 and 239-246"
 top_a0_cts,a591894,capbuf,cts,-1.612,-852.85,0.0058,,,,,"tree balanced to the banks (registers 1391-1516 ps gated, banks 1469 ps at SS); 5615 hold buffers; setup repair bounded (5% of endpoints, 250 iterations); worst path rst_core_n to rdreq7_ready; FF hold +3.8 ps"
+top_a0_route,4119bae,capbuf,global_route,-1.467,-2647.16,-0.289,290800,,,,"five rounds after the tree, no NDR on the trunk; before repair (hold repair stalled)"
+top_a0_route,4119bae,capbuf,detail_route,,,,,291579,,,"two router iterations from the global route, 12 threads, 1 h 37 min, 40 GB peak; 551657 after the first"

@@ -66,5 +66,21 @@ Detailed route
 - With 14 threads the router's first iteration reached 20% after 11 minutes
   with 121,022 violations and 31 GB of memory, and was stopped: at that rate
   one iteration takes about 55 minutes, and eight would not fit the session.
-  The run was restarted with one iteration and 12 threads, to give a routed
-  database however dirty; its result is in the table when it exists.
+  The run was restarted with two iterations (``TOP_DROUTE_ITERATIONS=1``)
+  and 12 threads, to give a routed database however dirty. It took 1 h 37 min
+  and 40 GB at its peak, and left 551,657 violations after the first
+  iteration and 291,579 after the second::
+
+    [INFO DRT-0199]   Number of violations = 291579.
+    [INFO DRT-0267] cpu time = 19:41:12, elapsed time = 01:36:49, memory = 35685.19 (MB), peak = 40379.29 (MB)
+
+- The violations follow the global route's overflow (290,800): the two
+  bands where the chain wires run and the write-bus and chain nets that the
+  global router laid across the banks. A clean route needs the overflow
+  gone first: more rounds of global route, the strips' demand cut (a taller
+  north strip, or the lane registers of readers 4 to 7 beside the band), and
+  the bands under the chain links widened.
+
+Not run in this session: the final stage, GDS and the top's sign-off, flat
+timing, the top clock report, the final-layout checks and the scan shift
+simulation of the top, all of which wait for a clean route.

@@ -16,9 +16,10 @@ The placed top (banks in blue, keep-out in green, fences in orange) is in
 The design is **not signed off**. The bank partition passed its full
 sign-off (`signoff run signoff/capbuf_bank.toml`: SIGNOFF PASS, 27 checks,
 runs/bank_a0_signoff3.rst). The top level is placed, scan-stitched, has
-its clock tree and is globally routed (runs/top_a0_route.rst); its detailed
-routing, GDS and sign-off are the open items, which stand in
-`signoff/pending` with their figures. The top misses timing in the read
+its clock tree and is routed, but not clean: 291,579 router violations after
+two iterations, which follow 290,800 global-route overflows
+(runs/top_a0_route.rst). Its clean route, GDS and sign-off are the open
+items, which stand in `signoff/pending` with their figures. The top misses timing in the read
 cluster's deep logic and is over its cell count.
 
 Where `signoff` does not measure something, the project's own checks stand

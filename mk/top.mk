@@ -38,7 +38,7 @@ $(eval $(call top_stamp,synth,$(TOP_SYNTH_FILES) $(TOP_BANK_LIB) flow/top/config
 $(eval $(call top_stamp,floorplan,$(TOP_BUILD)/synth.v $(TOP_BANK_LEF) $(TOP_BANK_LIB) flow/top/libraries.tcl flow/top/floorplan.tcl))
 $(eval $(call top_stamp,pdn,$(TOP_BUILD)/floorplan.odb flow/top/pdn.tcl))
 $(eval $(call top_stamp,place,$(TOP_BUILD)/pdn.odb $(TOP_BANK_LIB) flow/top/libraries.tcl flow/top/place.tcl $(TOP_SDC)))
-$(eval $(call top_stamp,groute,$(TOP_BUILD)/place.odb flow/top/libraries.tcl flow/top/groute.tcl flow/top/violations.tcl))
+$(eval $(call top_stamp,groute,$(TOP_BUILD)/place.odb flow/top/libraries.tcl flow/top/groute.tcl flow/top/routing_layers.tcl flow/top/violations.tcl))
 $(eval $(call top_stamp,scan,$(TOP_BUILD)/place.odb flow/top/scan_stitch.tcl))
 
 # One corner a session, since with several loaded every view gets the slow clock-to-output.
@@ -104,7 +104,7 @@ TOP_STAGE = cd $(TOP_ROOT) && TOP_BUILD_DIR=$(TOP_BUILD) TOP_THREADS=$(TOP_THREA
 	TOP_BANK_LIB=$(TOP_BANK_LIB) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit -log
 
 $(eval $(call top_stamp,cts,$(TOP_BUILD)/scan.odb $(TOP_BANK_LIBS) flow/top/cts.tcl $(TOP_MODES)))
-$(eval $(call top_stamp,route,$(TOP_BUILD)/cts.odb $(TOP_BANK_LIBS) flow/top/route.tcl $(TOP_MODES)))
+$(eval $(call top_stamp,route,$(TOP_BUILD)/cts.odb $(TOP_BANK_LIBS) flow/top/route.tcl flow/top/routing_layers.tcl $(TOP_MODES)))
 $(eval $(call top_stamp,final,$(TOP_BUILD)/route.odb $(TOP_BANK_LIBS) flow/top/final.tcl $(TOP_MODES)))
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/stamps/cts.sha

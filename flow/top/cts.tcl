@@ -572,20 +572,14 @@ set repair_limit [expr {[info exists ::env(TOP_REPAIR_ITERATIONS)] ? [list -max_
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns {*}$repair_limit -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
-
-# Shift mode times the scan inputs with the test controls as the tester holds them.
-read_mode shift
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
-
-read_mode func
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns {*}$repair_limit -verbose
-
 detailed_placement
-check_placement -verbose
-global_connect
-write_db $build/cts.odb
 
 # REPORTS
+# Constraints add up over read_sdc, and OpenSTA cannot take off an input delay that has a reference pin, so
+# after the shift mode the core reset would keep its test-mode budget in the functional mode (-1,612 ps on
+# rst_core_n to rdreq7_ready, against +265 ps in the functional mode alone). The functional mode is reported
+# here, and the shift mode comes last.
 estimate_parasitics -placement
 set summary [open $build/reports/cts_summary.txt w]
 foreach corner {SS FF} {
@@ -594,6 +588,28 @@ foreach corner {SS FF} {
     [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
     [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
     [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+}
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -scenes SS \
+  -fields {slew cap fanout} -digits 1 \
+  > $build/reports/cts_setup_paths.txt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -scenes FF \
+  -fields {slew cap fanout} -digits 1 \
+  > $build/reports/cts_hold_paths.txt
+
+# SHIFT MODE
+# Hold on the scan inputs is repaired with the test controls as the tester holds them. The buffers load only
+# SI pins, which the functional mode does not time.
+read_mode shift
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+write_db $build/cts.odb
+
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  set scene [sta::find_scene $corner]
+  puts $summary [format "shift %s: hold %.1f ps" $corner [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
 }
 set buffers [dict create]
 foreach inst [$block getInsts] {
@@ -605,9 +621,3 @@ foreach inst [$block getInsts] {
 puts $summary "buffers and gates: $buffers"
 close $summary
 puts [read [open $build/reports/cts_summary.txt]]
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -scenes SS \
-  -fields {slew cap fanout} -digits 1 \
-  > $build/reports/cts_setup_paths.txt
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -scenes FF \
-  -fields {slew cap fanout} -digits 1 \
-  > $build/reports/cts_hold_paths.txt

@@ -38,12 +38,13 @@ set row_y2 [ord::dbu_to_microns [$bank_box(0) yMax]]
 set keep_box [[lindex [$block getBlockages] 0] getBBox]
 set keep_y1 [ord::dbu_to_microns [$keep_box yMin]]
 
-# The cluster spans banks 2 and 3 with 20 um to spare on each side and holds the keep-out at its north
-# edge. A 35 um band stays free between it and the banks for the chains of lanes 4 to 7 (about 1,024 wires
-# east to west), the stream 1 write bus (265) and the read commands; at 12 um the band overflowed.
+# The cluster spans banks 2 and 3 with 20 um to spare on each side. A 55 um band stays free between it and
+# the banks for the chains of lanes 4 to 7 (1,024 wires east to west), both halves of the stream 1 write bus
+# (530) and the read commands (about 190). At 35 um the band overflowed into the cluster's top rows; the
+# keep-out now reaches 17 um into the band, which keeps M5 to M7 over it.
 set cluster_x1 [expr {[ord::dbu_to_microns [$bank_box(2) xMin]] - 20.0}]
 set cluster_x2 [expr {[ord::dbu_to_microns [$bank_box(3) xMax]] + 20.0}]
-set cluster_y2 [expr {$row_y1 - 35.0}]
+set cluster_y2 [expr {$row_y1 - 55.0}]
 set cluster_y1 [expr {$cluster_y2 - 136.0}]
 
 set fence_boxes [dict create \
@@ -222,11 +223,12 @@ global_placement -skip_nesterov_place -density 0.45 -pad_left 1 -pad_right 1
 move_into_fences
 
 # LANE CHAINS
-# Each link of a lane's OR chain is placed in the first rows outside the bank's edge, at the bank pin that it
+# Each link of a lane's OR chain is placed outside the bank's edge, above or below the bank pin that it
 # takes, and held there through global placement. Left free, the links spread between the banks and the lane
 # pins and repair buffered the long nets between them (91,361 buffers on 15,209 nets). The links of one bank
-# edge (1,024) are dealt to the twelve nearest rows in the order of their pins and packed left to right
-# around the taps, so that they overlap nothing and their wires spread over the strip's tracks.
+# edge (1,024) are dealt to the 96 nearest rows (26 um) in the order of their pins and packed left to right
+# around the taps. Every bank deals its links alike, so each chain segment runs straight along one row. Dealt
+# to twelve rows, the 1,024 segments met in a 3 um band and global routing overflowed above and beside it.
 proc chain_link_pins {} {
   global block
   set links {}
@@ -235,7 +237,7 @@ proc chain_link_pins {} {
     # Input B takes the link's own bank, A the chain from the previous bank.
     foreach other [[[$link findITerm B] getNet] getITerms] {
       if {[[[$other getInst] getMaster] isBlock]} {
-        lappend links [list [[$other getBBox] xCenter] [[$other getBBox] yCenter] $link]
+        lappend links [list [[$other getBBox] xCenter] [[$other getBBox] yCenter] $link [[$other getInst] getName]]
       }
     }
   }
@@ -252,7 +254,7 @@ proc place_lane_chains {} {
     if {[$box yMin] >= round(($row_y2 + 2.0) * $dbu)} { lappend north_rows [list [$box yMin] $row] }
     if {[$box yMax] <= round(($row_y1 - 2.0) * $dbu)} { lappend south_rows [list [$box yMin] $row] }
   }
-  set depth 12
+  set depth 96
   set rows(north) [lmap entry [lrange [lsort -integer -index 0 $north_rows] 0 $depth-1] {lindex $entry 1}]
   set rows(south) [lmap entry [lrange [lsort -integer -decreasing -index 0 $south_rows] 0 $depth-1] {lindex $entry 1}]
 
@@ -271,11 +273,12 @@ proc place_lane_chains {} {
   foreach side {north south} {
     set next {}
     foreach row $rows($side) { lappend next [[$row getBBox] xMin] }
-    set index 0
+    set dealt [dict create]
     foreach entry $links {
-      lassign $entry x y link
+      lassign $entry x y link bank
       if {($y > $middle) != ($side eq "north")} continue
-      set slot [expr {$index % $depth}]
+      dict incr dealt $bank
+      set slot [expr {([dict get $dealt $bank] - 1) % $depth}]
       set row [lindex $rows($side) $slot]
       set row_box [$row getBBox]
       set width [[$link getMaster] getWidth]
@@ -299,7 +302,6 @@ proc place_lane_chains {} {
       $link setPlacementStatus FIRM
       lset next $slot [expr {$left + $width}]
       lappend placed $link
-      incr index
       incr count
     }
   }

@@ -23,13 +23,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DF
 file mkdir $build/reports
 
 # LAYERS
-# Signals route on M2 to M7, clocks from M4 up. The detailed router needs most of M2 and half of M3 for pin
-# access, so global routing leaves them that share and takes the upper layers nearly whole.
 proc set_layers {} {
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2 0.65
-  set_global_routing_layer_adjustment M3 0.5
-  set_global_routing_layer_adjustment M4-M7 0.15
+  source flow/top/routing_layers.tcl
 }
 
 proc slack_by_corner {} {
@@ -83,11 +78,9 @@ if {$start eq "global"} {
   set hold_margin 5
   set hold_buffer_percent 50
   # A trial on a placement far from timing may limit setup repair to a share of the failing endpoints
-# (TOP_REPAIR_TNS, in percent).
-set repair_tns [expr {[info exists ::env(TOP_REPAIR_TNS)] ? $::env(TOP_REPAIR_TNS) : 100}]
-# TOP_REPAIR_ITERATIONS bounds each setup repair, which on a placement far from timing spends most of an
-# hour on endpoints that it cannot mend.
-set repair_limit [expr {[info exists ::env(TOP_REPAIR_ITERATIONS)] ? [list -max_iterations $::env(TOP_REPAIR_ITERATIONS)] : {}}]
+  # (TOP_REPAIR_TNS, in percent) and bound each repair's iterations (TOP_REPAIR_ITERATIONS).
+  set repair_tns [expr {[info exists ::env(TOP_REPAIR_TNS)] ? $::env(TOP_REPAIR_TNS) : 100}]
+  set repair_limit [expr {[info exists ::env(TOP_REPAIR_ITERATIONS)] ? [list -max_iterations $::env(TOP_REPAIR_ITERATIONS)] : {}}]
   write_db $build/route_groute.odb
   estimate_parasitics -global_routing
   puts "global route: [slack_by_corner]"
@@ -99,9 +92,11 @@ set repair_limit [expr {[info exists ::env(TOP_REPAIR_ITERATIONS)] ? [list -max_
   }
   repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns {*}$repair_limit -verbose
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+  puts "repaired: [slack_by_corner]"
+  # The shift mode comes last, since the core reset's test-mode input delay outlives a later read of the
+  # functional mode.
   read_mode shift
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
-  read_mode func
 
   # Only the nets that repair touched are routed again.
   global_route -start_incremental
@@ -114,7 +109,7 @@ set repair_limit [expr {[info exists ::env(TOP_REPAIR_ITERATIONS)] ? [list -max_
   check_antennas -report_file $build/reports/route_global_antennas.rpt
 
   estimate_parasitics -global_routing
-  puts "repaired: [slack_by_corner]"
+  puts "repaired, shift mode: [slack_by_corner]"
   write_db $build/route_global.odb
 } elseif {$start eq "groute"} {
   # Straight from global route, without repair: hold repair on global-route parasitics made no progress in

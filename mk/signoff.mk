@@ -1,0 +1,29 @@
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on each level, and the project's own checks.
+# It takes hours and runs outside CI. Each step runs even when an earlier one failed, since every failure is
+# the next work; the target fails if any step did. Revision B0 joins once its ECO stage exists.
+SIGNOFF_OUT := build/signoff
+SIGNOFF_THREADS := 8
+
+define signoff_step
+	@echo "== $(1)"; if $(2) > $(SIGNOFF_OUT)/$(1).log 2>&1; then echo "   passed"; \
+	  else echo "   FAILED, see $(SIGNOFF_OUT)/$(1).log"; echo $(1) >> $(SIGNOFF_OUT)/failed; fi
+endef
+
+signoff:
+	@rm -rf $(SIGNOFF_OUT)
+	@mkdir -p $(SIGNOFF_OUT)
+	$(call signoff_step,bank_build,$(MAKE) bank-final bank-views)
+	$(call signoff_step,top_build,$(MAKE) top-gds TOP_THREADS=$(SIGNOFF_THREADS))
+	$(call signoff_step,capbuf_bank,signoff run signoff/capbuf_bank.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/capbuf_bank)
+	$(call signoff_step,capbuf,signoff run signoff/capbuf.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/capbuf)
+	$(call signoff_step,fourstate,bash scripts/fourstate.sh)
+	$(call signoff_step,scan_shift_bank,$(MAKE) scan-shift-bank)
+	$(call signoff_step,scan_shift_top,$(MAKE) scan-shift-top)
+	$(call signoff_step,flat_timing_bank,$(MAKE) flat-timing-bank)
+	$(call signoff_step,flat_timing,$(MAKE) flat-timing)
+	$(call signoff_step,top_clock_report,$(MAKE) top-clock-report)
+	$(call signoff_step,final_layout_bank,$(MAKE) check-final-bank)
+	$(call signoff_step,final_layout_top,$(MAKE) check-final-top)
+	@if [ -s $(SIGNOFF_OUT)/failed ]; then echo "signoff: failed steps: $$(tr '\n' ' ' < $(SIGNOFF_OUT)/failed)"; exit 1; fi
+	@echo "signoff: every step passed"

@@ -23,3 +23,5 @@ top_a0_place3,e1553b5,capbuf,global_route,-0.983,-1169.18,0.048,282485,,,,"five 
 top_a0_cts,a591894,capbuf,cts,-1.612,-852.85,0.0058,,,,,"tree balanced to the banks (registers 1391-1516 ps gated, banks 1469 ps at SS); 5615 hold buffers; setup repair bounded (5% of endpoints, 250 iterations); worst path rst_core_n to rdreq7_ready; FF hold +3.8 ps"
 top_a0_route,4119bae,capbuf,global_route,-1.467,-2647.16,-0.289,290800,,,,"five rounds after the tree, no NDR on the trunk; before repair (hold repair stalled)"
 top_a0_route,4119bae,capbuf,detail_route,,,,,291579,,,"two router iterations from the global route, 12 threads, 1 h 37 min, 40 GB peak; 551657 after the first"
+top_a0_place4,b674251,capbuf,place,-0.864,-321.49,0.018,,,,,"links dealt to 96 rows per bank edge, 55 um band under the banks, 15659 repair buffers; same netlist as top_a0_place3"
+top_a0_place4,b674251,capbuf,global_route,-0.861,-598.52,,0,,,,"M2 and M3 at 70% outside dense tiles (35% and 50% inside); 0 overflow after ten rounds, 18239 after five (M5 over the banks' M7 strap columns)"

@@ -105,6 +105,10 @@ a strip carries one copy of a lane's 256 bits. Synthesis keeps each link;
 left to itself it balanced the OR into trees that gathered four banks' bits
 in one place and overflowed the strips (4 x 1,024 wires across the middle of
 the north strip). The chains cost about 7,000 more cells than the trees.
+Each link stands outside its bank's edge, above or below the pin it takes.
+The 1,024 links of a bank edge are spread over the 96 rows nearest the edge
+(26 um) in pin order, the same way at every bank, so each chain segment runs
+along one row.
 
 The offset is split into a bank offset and a row offset (``offset mod
 BANKS`` and ``offset div BANKS``) between the pins and the queue. The decode
@@ -329,11 +333,13 @@ and their pins sit low on the west edge at the cluster's height.
 
 The keep-out is centred at 40% of the width (506 um) and mid-height
 (226 um). The nearest channel (546 to 556 um) is 25 um east of it and the
-bank row 38 um north. The read cluster sits south of banks 2 and 3 with the
-keep-out at its north edge, so the read command pins are on the banks' south
-edges. A 35 um band between the cluster and the banks carries the chains of
-lanes 4 to 7, the stream 1 write bus and the read commands. The core side of
-the command crossing stands with the cluster, which its command fields feed.
+bank row 38 um north. The read cluster sits south of banks 2 and 3
+(394 to 708 um, 88 to 224 um), so the read command pins are on the banks'
+south edges; its north edge crosses the keep-out. A 55 um band between the
+cluster and the banks carries the chains of lanes 4 to 7 (1,024 wires), both
+halves of the stream 1 write bus (530) and the read commands (about 190). At
+35 um the band overflowed at global route. The core side of the command
+crossing stands with the cluster, which its command fields feed.
 
 Streams, AHB, clocks, resets and scan are on the west edge, readers 0 to 3 on
 the north edge and readers 4 to 7 on the south edge, west to east. A reader's

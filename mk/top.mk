@@ -105,7 +105,9 @@ TOP_STAGE = cd $(TOP_ROOT) && TOP_BUILD_DIR=$(TOP_BUILD) TOP_THREADS=$(TOP_THREA
 
 $(eval $(call top_stamp,cts,$(TOP_BUILD)/scan.odb $(TOP_BANK_LIBS) flow/top/cts.tcl $(TOP_MODES)))
 $(eval $(call top_stamp,route,$(TOP_BUILD)/cts.odb $(TOP_BANK_LIBS) flow/top/route.tcl flow/top/routing_layers.tcl $(TOP_MODES)))
-$(eval $(call top_stamp,final,$(TOP_BUILD)/route.odb $(TOP_BANK_LIBS) flow/top/final.tcl $(TOP_MODES)))
+$(eval $(call top_stamp,routed,$(TOP_BUILD)/route.odb $(TOP_BANK_LIBS) flow/top/final.tcl $(TOP_MODES)))
+$(eval $(call top_stamp,eco,$(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.spef $(TOP_BANK_LIBS) flow/top/eco.tcl flow/top/routing_layers.tcl $(TOP_MODES)))
+$(eval $(call top_stamp,final,$(TOP_BUILD)/eco.odb $(TOP_BANK_LIBS) flow/top/final.tcl $(TOP_MODES)))
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/stamps/cts.sha
 	$(TOP_STAGE) $(TOP_BUILD)/cts.log flow/top/cts.tcl
@@ -113,18 +115,28 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/stamps/cts.sha
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/stamps/route.sha
 	$(TOP_STAGE) $(TOP_BUILD)/route.log flow/top/route.tcl
 
+# The routed database, filled and extracted for the ECO round.
+$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/stamps/routed.sha
+	export TOP_FINAL_FROM=route TOP_FINAL_TO=routed; $(TOP_STAGE) $(TOP_BUILD)/routed.log flow/top/final.tcl
+
+$(TOP_BUILD)/routed.spef: $(TOP_BUILD)/routed.odb ;
+
+# ECO: hold repaired on the routed database's extracted parasitics, and the changed nets routed again.
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/stamps/eco.sha
+	$(TOP_STAGE) $(TOP_BUILD)/eco.log flow/top/eco.tcl
+
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/stamps/final.sha
-	$(TOP_STAGE) $(TOP_BUILD)/final.log flow/top/final.tcl
+	export TOP_FINAL_FROM=eco TOP_FINAL_TO=final; $(TOP_STAGE) $(TOP_BUILD)/final.log flow/top/final.tcl
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb ;
 
 # Detailed routing again from the database saved after global route and repair.
 top-route-detail:
-	TOP_ROUTE_START=detail $(TOP_STAGE) $(TOP_BUILD)/route_detail.log flow/top/route.tcl
+	export TOP_ROUTE_START=detail; $(TOP_STAGE) $(TOP_BUILD)/route_detail.log flow/top/route.tcl
 
 # Detailed routing straight from the database saved after global route, without repair on its parasitics.
 top-route-from-groute:
-	TOP_ROUTE_START=groute $(TOP_STAGE) $(TOP_BUILD)/route_detail.log flow/top/route.tcl
+	export TOP_ROUTE_START=groute; $(TOP_STAGE) $(TOP_BUILD)/route_detail.log flow/top/route.tcl
 
 # GDS
 # The kit's cells, the bank's layout and the top's DEF. The SRAM inside the bank has no layout in the kit and
@@ -152,7 +164,9 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/gds.sha $(TOP_BUILD)/klayout.lyt
 		-e "purpose 'BLK' - layer is ignored"; then \
 		rm -f $@; exit 1; fi
 
-.PHONY: top-cts top-route top-route-detail top-route-from-groute top-final top-gds
+.PHONY: top-cts top-route top-route-detail top-route-from-groute top-routed top-eco top-final top-gds
+top-routed: $(TOP_BUILD)/routed.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/route.odb
 top-final: $(TOP_BUILD)/final.odb

@@ -17,7 +17,11 @@ foreach corner {SS FF} {
   read_liberty -corner $corner $bank_views/capbuf_bank_[string tolower $corner].lib
 }
 
-read_db $build/route.odb
+# The routed database is filled and extracted twice: as routed.* for the hold round of the ECO stage, and
+# after that round as final.*.
+set final_from [expr {[info exists ::env(TOP_FINAL_FROM)] ? $::env(TOP_FINAL_FROM) : "route"}]
+set target [expr {[info exists ::env(TOP_FINAL_TO)] ? $::env(TOP_FINAL_TO) : "final"}]
+read_db $build/$final_from.odb
 set block [ord::get_db_block]
 file mkdir $build/reports
 
@@ -82,8 +86,8 @@ check_placement -verbose
 
 # DATABASE, DEF AND NETLIST
 # Written ahead of extraction, which drops the router's patches from the database in memory.
-write_db $build/final.odb
-write_def $build/final.def
+write_db $build/$target.odb
+write_def $build/$target.def
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -92,20 +96,20 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical $build/final.v
+write_verilog -remove_cells $physical $build/$target.v
 
 # EXTRACTION
 # The kit has one set of extraction rules, so both corners read the same file, each by its own read_spef.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
+write_spef $build/$target.spef
 foreach corner {SS FF} {
-  read_spef -corner $corner $build/final.spef
+  read_spef -corner $corner $build/$target.spef
 }
 
 # TIMING BY MODE
 # Setup at SS and hold at FF, each mode with its own constraints as sign-off reads them.
 set ::clock_tree_built 1
-set summary [open $build/reports/final_summary.txt w]
+set summary [open $build/reports/${target}_summary.txt w]
 foreach mode {func shift capture} {
   read_sdc constraints/capbuf/$mode.sdc
   set_propagated_clock [all_clocks]
@@ -116,15 +120,15 @@ foreach mode {func shift capture} {
   puts $summary [format "%-8s setup at SS %7.1f ps (tns %.1f ps), hold at SS %6.1f ps, hold at FF %6.1f ps" $mode \
     [expr {1e12 * $setup}] [expr {1e12 * $tns}] [expr {1e12 * $hold_ss}] [expr {1e12 * $hold_ff}]]
   report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -scenes SS \
-    -fields {slew cap fanout} -digits 1 > $build/reports/final_${mode}_setup.rpt
+    -fields {slew cap fanout} -digits 1 > $build/reports/${target}_${mode}_setup.rpt
   report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -scenes FF \
-    -fields {slew cap fanout} -digits 1 > $build/reports/final_${mode}_hold.rpt
+    -fields {slew cap fanout} -digits 1 > $build/reports/${target}_${mode}_hold.rpt
 }
 
 # ELECTRICAL CHECKS
 read_sdc constraints/capbuf/func.sdc
 set_propagated_clock [all_clocks]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/${target}_electrical.rpt
 set electrical [dict create]
 foreach {check kind} {max_slew slew max_capacitance capacitance max_fanout fanout} {
   dict set electrical $kind [sta::${check}_violation_count]
@@ -152,4 +156,4 @@ foreach inst [$block getInsts] {
 puts $summary [format "cells %d without taps and fill, cell area %.0f um2" $cells $cell_area]
 puts $summary "clock tree cells [dict get $counts clock], hold buffers [dict get $counts hold], other buffers [dict get $counts buffer]"
 close $summary
-puts [read [open $build/reports/final_summary.txt]]
+puts [read [open $build/reports/${target}_summary.txt]]

@@ -1,0 +1,120 @@
+set build [expr {[info exists ::env(TOP_BUILD_DIR)] ? $::env(TOP_BUILD_DIR) : "build/top"}]
+if {[info exists ::env(TOP_THREADS)]} {
+  set_thread_count $::env(TOP_THREADS)
+}
+
+# LIBERTY AT SS AND FF
+set platform $::env(FLOW_HOME)/platforms/asap7
+source $platform/liberty_suppressions.tcl
+set bank_views [file dirname $::env(TOP_BANK_LIB)]
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach vt {R L} {
+    dict for {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+      read_liberty -corner $corner [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${date}.lib*] 0]
+    }
+  }
+  read_liberty -corner $corner $bank_views/capbuf_bank_[string tolower $corner].lib
+}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFLQ* DFF*_L DHL*_L DLL*_L}
+
+# ROUTED DATABASE AND ITS PARASITICS
+# The round starts from the routed database with the parasitics extracted from it, so hold is repaired on
+# the clock arrivals of the routed tree. On global-route parasitics the tree's bank branches read up to
+# 300 ps slower than at placement, and repair there made no progress.
+read_db $build/routed.odb
+set block [ord::get_db_block]
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/routed.spef
+}
+source $platform/setRC.tcl
+set_dont_use $dont_use
+unset_dont_use HB1xp67_ASAP7_75t_R
+source flow/top/routing_layers.tcl
+file mkdir $build/reports
+remove_fillers
+
+# Cells that stand now keep their place; only new and resized cells move in legalization.
+array set standing {}
+foreach inst [$block getInsts] {
+  set standing([$inst getName]) [[$inst getMaster] getName]
+}
+
+proc hold_by_corner {} {
+  set lines {}
+  foreach corner {SS FF} {
+    lappend lines [format "%s %.1f ps" $corner [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min]}]]
+  }
+  return [join $lines ", "]
+}
+
+# HOLD REPAIR
+# The functional mode first and the shift mode last, since a later read of the functional mode keeps the
+# core reset's test-mode input delay. The flow leaves scan_en free in the functional mode, so that shift
+# paths are repaired too.
+set ::clock_tree_built 1
+global_route -start_incremental
+read_sdc constraints/capbuf/func.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+puts "before repair, functional mode: hold [hold_by_corner]"
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20 -verbose
+puts "after repair, functional mode: hold [hold_by_corner]"
+read_sdc constraints/capbuf/shift.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+puts "before repair, shift mode: hold [hold_by_corner]"
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20 -verbose
+puts "after repair, shift mode: hold [hold_by_corner]"
+
+# New cells and resized ones are the changed cells.
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists standing($name)] || $standing($name) ne [[$inst getMaster] getName]} {
+    lappend changed_cells $inst
+  }
+}
+puts "eco: [llength $changed_cells] cells added or resized"
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [info exists standing($name)]
+      && $standing($name) eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTING OF THE CHANGED NETS
+# Every net on a changed cell loses its wires, and the incremental global route gives it new guides, so
+# the detailed router routes it again.
+set changed_nets [dict create]
+foreach inst $changed_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set changed_nets [$net getName] $net
+  }
+}
+dict for {name net} $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $changed_nets] nets to route again"
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+global_connect
+if {[info exists ::env(TOP_ECO_SKIP_DETAIL)] && $::env(TOP_ECO_SKIP_DETAIL)} {
+  return
+}
+detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+write_db $build/eco.odb

@@ -124,16 +124,21 @@ reader, and the grant moves the beat register on. The next request depends
 on this grant and grant order is fixed cycle for cycle, so the loop cannot be
 pipelined. It is shortened by structure:
 
-* The beat register holds the position as (bank, row), with the next
-  position precomputed beside it.
+* The beat register holds the bank of the beat and of the next beat, over
+  one row offset with a carry for each, so that neither the entry into
+  service nor a compare waits for an increment.
 * The scoreboard check and the credit check are computed a cycle early for
   both outcomes (granted and not granted), from the values that the count,
   the write schedule and the registered credit input will hold at the grant
   edge. The grant only selects between the two.
 * The first beat of a window is checked in the decode stage against per-slot
-  bounds, in parallel with the base plus offset addition.
+  bounds, by a carry-save compare of the offset plus the base bank with the
+  bound. A window that has waited in the queue for a cycle is decoded a cycle
+  ahead into registers of its own, from the view that the scoreboard forms
+  for the coming edge. Only a window accepted at the last edge is decoded in
+  the cycle, through the lookup that the window in service uses otherwise.
 * What remains in the loop is the 8-way round robin, the OR of the 16 grants
-  of a reader and a 2:1 select.
+  of a reader and a 2:1 select into each register.
 
 The B0 change lands in the early check and in the decode stage's first-beat
 check, not in the round robin. The loop-rework record in runs/ gives the

@@ -11,8 +11,8 @@
    localparam logic [9:0] INDEX_ID = 10'h000;
 --- a/rtl/capbuf_scoreboard.sv
 +++ b/rtl/capbuf_scoreboard.sv
-@@ -343,9 +343,11 @@
-   // old capture's count at once.
+@@ -417,9 +417,11 @@
+   // a sequencer can register its own lookups of the view a cycle ahead.
    //
    // A sequencer compares the position of its beat counted from the base row,
 -  // {row offset, bank}, with the bound {judge_row, judge_bank}: the count
@@ -24,36 +24,45 @@
 +  // it is the first row that the writer has not passed, and below it the
 +  // beat is committed.
    for (genvar k = 0; k < 16; k++) begin : g_judge
-     logic       complete_q;
-     logic [8:0] row_q;
-@@ -364,10 +366,12 @@
-         complete_q <= state[k] == COMPLETE;
+     logic       complete_next;
+     logic [8:0] row_next;
+@@ -447,10 +449,12 @@
+         complete_next = state[k] == COMPLETE;
          if (saturated[k]) begin
-           row_q <= '1;
+           row_next = '1;
 -        end else begin
 +        end else if (state[k] == COMPLETE) begin
-           row_q <= {count_row[k][9], count_row[k][7:0] & {8{count_row[k][8]}}};
+           row_next = {count_row[k][9], count_row[k][7:0] & {8{count_row[k][8]}}};
 +        end else begin
-+          row_q <= count_row[k][8:0];
++          row_next = count_row[k][8:0];
          end
 -        if (count_row[k][9] || count_row[k][8]) begin
 +        if (state[k] == COMPLETE && (count_row[k][9] || count_row[k][8])) begin
-           bank_q <= position_bank[slot_stream[k]];
+           bank_next = position_bank[slot_stream[k]];
          end else begin
-           bank_q <= '0;
+           bank_next = '0;
 --- a/rtl/capbuf_sequencer.sv
 +++ b/rtl/capbuf_sequencer.sv
-@@ -274,7 +274,7 @@
+@@ -436,7 +436,7 @@
+     assign entry_stream[i] = stream_q;
+     assign blocked = stream_q ? written_one[bank_q] : written_zero[bank_q];
  
-       // First beat check
-       entry_beyond[i] = {first_row_offset[i], first_bank[i]} < bound;
--      servable[i] = entry_valid[i] && (entry_error[i] || entry_lost[i] || entry_complete[i]);
-+      servable[i] = entry_valid[i] && (entry_error[i] || entry_lost[i] || entry_complete[i] || entry_beyond[i]);
-       newest_refused[i] = entry_valid[i] && newest[i];
+-    assign servable[i] = entry_valid[i] && !newest[i] && (entry_error[i] || entry_lost[i] || complete_q);
++    assign servable[i] = entry_valid[i] && !newest[i] && (entry_error[i] || entry_lost[i] || complete_q || beyond_q);
  
-       // A command pulse now acts after the selection but before the first grant.
-@@ -422,8 +422,8 @@
-   assign beyond_next = beyond_now && {next_row_offset, next_bank} != window_bound;
+     // A command pulse now acts after the selection but before the first grant.
+     assign entry_doomed[i] = entry_error[i] || entry_lost[i] || entry_hit[i] || (complete_q && beyond_q);
+@@ -491,7 +491,7 @@
+ 
+   assign newest_complete = view_complete;
+   assign newest_hit = |(command_select & newest_check_select);
+-  assign newest_servable = newest_lost || newest_complete;
++  assign newest_servable = newest_lost || newest_complete || newest_beyond;
+   assign newest_doomed = newest_error || newest_lost || newest_hit || (newest_complete && newest_beyond);
+   assign newest_blocked = newest_stream ? written_one[newest_first_bank] : written_zero[newest_first_bank];
+   assign newest_asks = !newest_doomed && !newest_blocked;
+@@ -645,8 +645,8 @@
+   assign beyond_next = first_beat_below(row_base, {next_carry, next_bank}, window_bound);
    assign lost_now = window_doomed || window_hit || (window_complete && beyond_now);
    assign lost_next = window_doomed || window_hit || (window_complete && beyond_next);
 -  assign grantable_now = window_complete && !beyond_now;

@@ -231,11 +231,11 @@ module capbuf #(
   logic [9:0]                    hold_address;
   logic                          command_valid;
   logic [1:0]                    command_op;
-  logic [3:0]                    command_slot;
   logic                          command_stream;
   logic [7:0]                    command_tag;
   logic [63:0]                   command_start_ts;
   logic [11:0]                   command_length;
+  logic [4:0][15:0]              command_select;
   logic [9:0]                    status_address;
   logic [31:0]                   status_data;
 
@@ -459,11 +459,11 @@ module capbuf #(
     .write_row        (write_row),
     .command_valid    (command_valid),
     .command_op       (command_op),
-    .command_slot     (command_slot),
     .command_stream   (command_stream),
     .command_tag      (command_tag),
     .command_start_ts (command_start_ts),
     .command_length   (command_length),
+    .command_select   (command_select),
     .status_address   (status_address),
     .status_data      (status_data),
     .request_enable   (reader_enable),
@@ -651,11 +651,11 @@ module capbuf #(
     .response         (command_response),
     .command_valid    (command_valid),
     .command_op       (command_op),
-    .command_slot     (command_slot),
     .command_stream   (command_stream),
     .command_tag      (command_tag),
     .command_start_ts (command_start_ts),
     .command_length   (command_length),
+    .command_select   (command_select),
     .status_address   (status_address),
     .status_data      (status_data)
   );

@@ -18,11 +18,11 @@ module capbuf_control (
   // SLOT COMMANDS
   output logic        command_valid,
   output logic [1:0]  command_op,
-  output logic [3:0]  command_slot,
   output logic        command_stream,
   output logic [7:0]  command_tag,
   output logic [63:0] command_start_ts,
   output logic [11:0] command_length,
+  output logic [4:0][15:0] command_select,   // slot of the command, one-hot: scoreboard, then reader pairs
 
   // STATUS READ
   output logic [9:0]  status_address,
@@ -30,7 +30,7 @@ module capbuf_control (
 );
 
   logic       request_synced;
-  logic [1:0] step;           // edges since the request was taken
+  logic [2:0] step;           // edges since the request was taken
   logic       start;
 
   capbuf_sync u_request_sync (
@@ -40,7 +40,7 @@ module capbuf_control (
     .data_out (request_synced)
   );
 
-  assign start = request_synced && !acknowledge && step == 2'b00;
+  assign start = request_synced && !acknowledge && step == 3'b000;
 
   // The held fields are sampled only on the edge that takes the request.
   always_ff @(posedge clk_core) begin
@@ -49,18 +49,16 @@ module capbuf_control (
       acknowledge <= 1'b0;
       command_valid <= 1'b0;
       command_op <= '0;
-      command_slot <= '0;
       command_stream <= 1'b0;
       command_tag <= '0;
       command_start_ts <= '0;
       command_length <= '0;
       status_address <= '0;
     end else begin
-      step <= {step[0], start};
+      step <= {step[1:0], start};
       command_valid <= start && hold_op != 2'd0;
       if (start) begin
         command_op <= hold_op;
-        command_slot <= hold_slot;
         command_stream <= hold_stream;
         command_tag <= hold_tag;
         command_start_ts <= hold_start_ts;
@@ -68,18 +66,40 @@ module capbuf_control (
         status_address <= hold_address;
       end
 
-      if (step[1])
+      if (step[2])
         acknowledge <= 1'b1;
       else if (!request_synced)
         acknowledge <= 1'b0;
     end
   end
 
+  // SLOT SELECT
+  // The slot is decoded here, into a copy for the scoreboard and one for each
+  // pair of readers, so that the select reaches its loads from registers
+  // rather than through a decode and a buffer tree across the cluster. Keep
+  // stops synthesis from merging the copies.
+  logic [15:0] slot_select;
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      slot_select[k] = start && hold_op != 2'd0 && hold_slot == 4'(k);
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      command_select <= '0;
+    end else begin
+      command_select <= {5{slot_select}};
+    end
+  end
+
   // RESPONSE
-  // Status data follows the address one edge later. The response has no reset, because the
+  // Status data follows the address two edges later. The response has no reset, because the
   // fabric side can be sampling it when a core reset arrives.
   always_ff @(posedge clk_core) begin
-    if (step[1])
+    if (step[2])
       response <= status_data;
   end
 

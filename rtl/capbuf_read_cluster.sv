@@ -19,11 +19,11 @@ module capbuf_read_cluster #(
   // SLOT COMMANDS
   input  logic                          command_valid,
   input  logic [1:0]                    command_op,
-  input  logic [3:0]                    command_slot,
   input  logic                          command_stream,
   input  logic [7:0]                    command_tag,
   input  logic [63:0]                   command_start_ts,
   input  logic [11:0]                   command_length,
+  input  logic [4:0][15:0]              command_select,   // one copy for the scoreboard and one for each pair of readers
 
   // STATUS READ
   input  logic [9:0]                    status_address,
@@ -59,16 +59,20 @@ module capbuf_read_cluster #(
   always_ff @(posedge clk_core)
     rst_cluster <= rst_in;
 
-  logic [15:0]            command_select;
   logic [15:0]            held_select;
   logic [15:0]            slot_idle;
   logic [15:0]            slot_stream;
   logic [15:0][10:0]      slot_last_offset;
   logic [15:0][2:0]       slot_base_bank;
   logic [15:0][7:0]       slot_base_row;
+  logic [15:0]            slot_stream_newest;
+  logic [15:0][2:0]       slot_base_bank_newest;
   logic [15:0]            judge_complete;
   logic [15:0][8:0]       judge_row;
   logic [15:0][2:0]       judge_bank;
+  logic [15:0]            judge_complete_next;
+  logic [15:0][8:0]       judge_row_next;
+  logic [15:0][2:0]       judge_bank_next;
   logic [BANKS-1:0][1:0]  written_target;
   logic [7:0][1:0]        ask_stream;
   logic [7:0][BANKS-1:0]  ask_bank;
@@ -90,23 +94,27 @@ module capbuf_read_cluster #(
     .write_row        (write_row),
     .command_valid    (command_valid),
     .command_op       (command_op),
-    .command_slot     (command_slot),
     .command_stream   (command_stream),
     .command_tag      (command_tag),
     .command_start_ts (command_start_ts),
     .command_length   (command_length),
     .status_address   (status_address),
     .status_data      (status_data),
-    .command_select   (command_select),
+    .command_select   (command_select[0]),
     .held_select      (held_select),
     .slot_idle        (slot_idle),
     .slot_stream      (slot_stream),
     .slot_last_offset (slot_last_offset),
     .slot_base_bank   (slot_base_bank),
     .slot_base_row    (slot_base_row),
+    .slot_stream_newest (slot_stream_newest),
+    .slot_base_bank_newest (slot_base_bank_newest),
     .judge_complete   (judge_complete),
     .judge_row        (judge_row),
-    .judge_bank       (judge_bank)
+    .judge_bank       (judge_bank),
+    .judge_complete_next (judge_complete_next),
+    .judge_row_next   (judge_row_next),
+    .judge_bank_next  (judge_bank_next)
   );
 
   // SEQUENCERS
@@ -125,16 +133,21 @@ module capbuf_read_cluster #(
       .request_count    (request_count[r]),
       .request_id       (request_id[r]),
       .credit           (credit[r]),
-      .command_select   (command_select),
+      .command_select   (command_select[1 + r / 2]),
       .held_select      (held_select),
       .slot_idle        (slot_idle),
       .slot_stream      (slot_stream),
       .slot_last_offset (slot_last_offset),
       .slot_base_bank   (slot_base_bank),
       .slot_base_row    (slot_base_row),
+      .slot_stream_newest (slot_stream_newest),
+      .slot_base_bank_newest (slot_base_bank_newest),
       .judge_complete   (judge_complete),
       .judge_row        (judge_row),
       .judge_bank       (judge_bank),
+      .judge_complete_next (judge_complete_next),
+      .judge_row_next   (judge_row_next),
+      .judge_bank_next  (judge_bank_next),
       .written_target   (written_target),
       .ask_stream       (ask_stream[r]),
       .ask_bank         (ask_bank[r]),

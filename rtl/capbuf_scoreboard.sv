@@ -19,27 +19,31 @@ module capbuf_scoreboard #(
   // SLOT COMMANDS
   input  logic                    command_valid,
   input  logic [1:0]              command_op,
-  input  logic [3:0]              command_slot,
   input  logic                    command_stream,
   input  logic [7:0]              command_tag,
   input  logic [63:0]             command_start_ts,
   input  logic [11:0]             command_length,
+  input  logic [15:0]             command_select,     // command pulse on the slot now
 
   // STATUS READ
   input  logic [9:0]              status_address,
   output logic [31:0]             status_data,
 
   // SLOT VIEW FOR THE SEQUENCERS
-  output logic [15:0]             command_select,     // command pulse on the slot now
   output logic [15:0]             held_select,        // command acting on the slot at the coming edge
   output logic [15:0]             slot_idle,
   output logic [15:0]             slot_stream,
   output logic [15:0][10:0]       slot_last_offset,   // length minus one
   output logic [15:0][2:0]        slot_base_bank,
   output logic [15:0][7:0]        slot_base_row,
+  output logic [15:0]             slot_stream_newest,   // copies for the lookup of a window just accepted
+  output logic [15:0][2:0]        slot_base_bank_newest,
   output logic [15:0]             judge_complete,
   output logic [15:0][8:0]        judge_row,
-  output logic [15:0][2:0]        judge_bank
+  output logic [15:0][2:0]        judge_bank,
+  output logic [15:0]             judge_complete_next,  // the same view one edge ahead
+  output logic [15:0][8:0]        judge_row_next,
+  output logic [15:0][2:0]        judge_bank_next
 );
 
   // RESET COPY
@@ -102,9 +106,11 @@ module capbuf_scoreboard #(
 
   // COMMAND REGISTER
   // A command sampled at edge c acts on the slots at edge c + 1, so that the
-  // sequencers see its pulse one cycle before the slot changes. The fields are
-  // used only while a slot is selected, so they have no reset.
-  logic [1:0]  held_op;
+  // sequencers see its pulse one cycle before the slot changes. The operation
+  // is decoded per slot before that edge. The fields are used only while a
+  // slot is selected, so they have no reset.
+  logic [15:0] held_arm;
+  logic [15:0] held_clear;
   logic        held_stream;
   logic [7:0]  held_tag;
   logic [63:0] held_start_ts;
@@ -121,13 +127,16 @@ module capbuf_scoreboard #(
   always_ff @(posedge clk_core) begin
     if (rst) begin
       held_select <= '0;
+      held_arm <= '0;
+      held_clear <= '0;
     end else begin
       held_select <= command_select;
+      held_arm <= command_select & {16{command_op == OP_ARM}};
+      held_clear <= command_select & {16{command_op == OP_CLEAR}};
     end
   end
 
   always_ff @(posedge held_clock) begin
-    held_op <= command_op;
     held_stream <= command_stream;
     held_tag <= command_tag;
     held_start_ts <= command_start_ts;
@@ -147,36 +156,49 @@ module capbuf_scoreboard #(
   logic [1:0]        position_last;
 
   // SLOT MATCH
+  // A beat is counted by every active slot of its stream once the stream writes it. The
+  // terms that come from registers are formed per slot, so that only the start of some slot
+  // on the stream remains behind the timestamp compare.
   logic [15:0]       arm;
   logic [15:0]       clear;
   logic [15:0]       start;
   logic [15:0]       counting;
   logic [15:0]       saturated;
   logic [15:0]       reach_length;
+  logic [15:0]       active_beat;       // capturing or complete, and its stream has a beat
+  (* keep *) logic [15:0] count_sure;   // active, and some slot of its stream is capturing
+  (* keep *) logic [15:0] count_zero;   // active on stream 0, and no slot of it is capturing
+  (* keep *) logic [15:0] count_one;
   logic [1:0]        capturing;
   logic [1:0]        starting;
+  (* keep *) logic [7:0]  starting_group;       // [4s + g]: starts among slots 4g to 4g + 3, kept as a two-level tree
   logic [1:0]        written;
 
   always_comb begin
     for (int k = 0; k < 16; k++) begin
-      command_select[k] = command_valid && command_slot == 4'(k);
-      arm[k] = held_select[k] && held_op == OP_ARM;
-      clear[k] = held_select[k] && held_op == OP_CLEAR;
+      arm[k] = held_arm[k];
+      clear[k] = held_clear[k];
     end
 
     for (int s = 0; s < 2; s++) begin
       position_last[s] = position_bank[s] == LAST_BANK;
       capturing[s] = 1'b0;
-      starting[s] = 1'b0;
+      for (int g = 0; g < 4; g++) begin
+        starting_group[4 * s + g] = 1'b0;
+      end
       for (int k = 0; k < 16; k++) begin
         capturing[s] = capturing[s] | (state[k] == CAPTURING && slot_stream[k] == 1'(s));
-        starting[s] = starting[s] | (start[k] && slot_stream[k] == 1'(s));
+        starting_group[4 * s + k / 4] = starting_group[4 * s + k / 4] | (start[k] && slot_stream[k] == 1'(s));
       end
+      starting[s] = |starting_group[4 * s +: 4];
       written[s] = beat_valid[s] && (capturing[s] || starting[s]);
     end
 
     for (int k = 0; k < 16; k++) begin
-      counting[k] = written[slot_stream[k]] && (state[k] == CAPTURING || state[k] == COMPLETE || start[k]);
+      count_sure[k] = active_beat[k] && (slot_stream[k] ? capturing[1] : capturing[0]);
+      count_zero[k] = active_beat[k] && !slot_stream[k] && !capturing[0];
+      count_one[k] = active_beat[k] && slot_stream[k] && !capturing[1];
+      counting[k] = start[k] || count_sure[k] || (count_zero[k] && starting[0]) || (count_one[k] && starting[1]);
       saturated[k] = count[k] == COUNT_LIMIT;
       reach_length[k] = count[k] == {2'b0, slot_last_offset[k]};
     end
@@ -190,10 +212,14 @@ module capbuf_scoreboard #(
     logic [1:0]  state_q;
     logic        started_q;
     logic        stream_q;
+    logic        stream_match_q;       // copy that selects the beat's valid and tag
+    logic [3:0]  stream_ts_q;          // copies that select the beat's timestamp, 16 bits each
+    logic        stream_newest_q;      // copy for the lookup of a window just accepted
     logic [7:0]  tag_q;
     logic [63:0] start_ts_q;
     logic [10:0] last_offset_q;
     logic [2:0]  base_bank_q;
+    logic [2:0]  base_bank_newest_q;
     logic [7:0]  base_row_q;
     logic [63:0] first_ts_q;           // inverted
     logic [12:0] count_q;
@@ -208,17 +234,23 @@ module capbuf_scoreboard #(
     assign slot_stream[k] = stream_q;
     assign slot_last_offset[k] = last_offset_q;
     assign slot_base_bank[k] = base_bank_q;
+    assign slot_stream_newest[k] = stream_newest_q;
+    assign slot_base_bank_newest[k] = base_bank_newest_q;
     assign slot_base_row[k] = base_row_q;
     assign first_ts[k] = ~first_ts_q;
     assign count[k] = count_q;
     assign count_row[k] = count_row_q;
 
     // Beat of the slot's own stream
-    assign beat_valid_own = stream_q ? beat_valid[1] : beat_valid[0];
-    assign beat_tag_own = stream_q ? beat_tag[1] : beat_tag[0];
-    assign beat_ts_own = stream_q ? beat_ts[1] : beat_ts[0];
+    assign beat_valid_own = stream_match_q ? beat_valid[1] : beat_valid[0];
+    assign beat_tag_own = stream_match_q ? beat_tag[1] : beat_tag[0];
+
+    for (genvar g = 0; g < 4; g++) begin : g_ts_select
+      assign beat_ts_own[16 * g +: 16] = stream_ts_q[g] ? beat_ts[1][16 * g +: 16] : beat_ts[0][16 * g +: 16];
+    end
 
     assign start[k] = state_q == ARMED && beat_valid_own && tag_q == beat_tag_own && start_reached(start_ts_q, beat_ts_own);
+    assign active_beat[k] = (state_q == CAPTURING || state_q == COMPLETE) && beat_valid_own;
 
     capbuf_clock_gate u_command_gate (
       .clk         (clk_core),
@@ -234,13 +266,17 @@ module capbuf_scoreboard #(
       .gated_clk   (start_clock)
     );
 
+    // The count gate opens for every beat of the slot's stream, and the count itself waits
+    // for the write decision, which keeps the late decision off the gate's enable.
     capbuf_clock_gate u_count_gate (
       .clk         (clk_core),
-      .enable      (counting[k] | arm[k] | rst),
+      .enable      ((state_q != IDLE && beat_valid_own) | arm[k] | rst),
       .test_enable (scan_en),
       .gated_clk   (count_clock)
     );
 
+    // A capturing slot counts every beat of its stream, because its own capture
+    // writes it, so completion needs no write decision.
     always_ff @(posedge clk_core) begin
       if (rst) begin
         state_q <= IDLE;
@@ -250,7 +286,7 @@ module capbuf_scoreboard #(
         state_q <= IDLE;
       end else if (start[k]) begin
         state_q <= last_offset_q == 11'd0 ? COMPLETE : CAPTURING;
-      end else if (state_q == CAPTURING && counting[k] && reach_length[k]) begin
+      end else if (state_q == CAPTURING && beat_valid_own && reach_length[k]) begin
         state_q <= COMPLETE;
       end
     end
@@ -273,6 +309,22 @@ module capbuf_scoreboard #(
       end
     end
 
+    // The stream flag selects 73 bits of the beat. Copies near each group of them keep that
+    // fanout off the slot match, and one more serves the sequencers' lookup of a window just
+    // accepted, which has the least time. Keep stops synthesis from merging the copies.
+    (* keep *)
+    always_ff @(posedge command_clock) begin
+      if (rst) begin
+        stream_match_q <= 1'b0;
+        stream_ts_q <= '0;
+        stream_newest_q <= 1'b0;
+      end else begin
+        stream_match_q <= held_stream;
+        stream_ts_q <= {4{held_stream}};
+        stream_newest_q <= held_stream;
+      end
+    end
+
     always_ff @(posedge command_clock) begin
       tag_q <= held_tag;
       start_ts_q <= held_start_ts;
@@ -289,34 +341,63 @@ module capbuf_scoreboard #(
     end
 
     // The base bank enters the first beat check of every queued window, also
-    // before the slot has started, so it keeps its reset.
+    // before the slot has started, so it keeps its reset. Its copy serves the
+    // lookup of a window just accepted. Keep stops synthesis from merging them.
+    (* keep *)
     always_ff @(posedge start_clock) begin
       if (rst) begin
         base_bank_q <= '0;
+        base_bank_newest_q <= '0;
       end else begin
         base_bank_q <= position_bank[stream_q];
+        base_bank_newest_q <= position_bank[stream_q];
+      end
+    end
+
+    // Both outcomes of the count are formed ahead of the count decision, which
+    // arrives late in the cycle. They are kept as wires, so that synthesis
+    // leaves a single select behind the decision.
+    (* keep *) logic [22:0] count_counted;    // {count_row, count} if the beat counts
+    (* keep *) logic [22:0] count_held;
+
+    always_comb begin
+      if (rst || arm[k]) begin
+        count_counted = '0;
+        count_held = '0;
+      end else if (saturated[k]) begin
+        count_counted = {count_row_q, count_q};
+        count_held = {count_row_q, count_q};
+      end else begin
+        count_counted = {position_last[stream_q] ? count_row_q + 10'd1 : count_row_q, count_q + 13'd1};
+        count_held = {count_row_q, count_q};
       end
     end
 
     always_ff @(posedge count_clock) begin
-      if (rst || arm[k]) begin
-        count_q <= '0;
-        count_row_q <= '0;
-      end else if (!saturated[k]) begin
-        count_q <= count_q + 13'd1;
-        if (position_last[stream_q]) begin
-          count_row_q <= count_row_q + 10'd1;
-        end
-      end
+      {count_row_q, count_q} <= counting[k] ? count_counted : count_held;
     end
   end
 
   // Write positions and write decision
+  // The write register holds the position of the beat that it decided on, so
+  // the stream position is that one, or the next if the beat was written. The
+  // late decision thus loads a single register.
   for (genvar s = 0; s < 2; s++) begin : g_stream
+    always_comb begin
+      if (!write_valid[s]) begin
+        position_bank[s] = write_bank[s];
+        position_row[s] = write_row[s];
+      end else if (write_bank[s] == LAST_BANK) begin
+        position_bank[s] = '0;
+        position_row[s] = write_row[s] + 8'd1;
+      end else begin
+        position_bank[s] = write_bank[s] + 3'd1;
+        position_row[s] = write_row[s];
+      end
+    end
+
     always_ff @(posedge clk_core) begin
       if (rst) begin
-        position_bank[s] <= '0;
-        position_row[s] <= '0;
         write_valid[s] <= 1'b0;
         write_bank[s] <= '0;
         write_row[s] <= '0;
@@ -324,14 +405,6 @@ module capbuf_scoreboard #(
         write_valid[s] <= written[s];
         write_bank[s] <= position_bank[s];
         write_row[s] <= position_row[s];
-        if (written[s]) begin
-          if (position_last[s]) begin
-            position_bank[s] <= '0;
-            position_row[s] <= position_row[s] + 8'd1;
-          end else begin
-            position_bank[s] <= position_bank[s] + 3'd1;
-          end
-        end
       end
     end
   end
@@ -340,13 +413,17 @@ module capbuf_scoreboard #(
   // Registered from the slot registers after edge G - 3, so it holds N(G)
   // during the cycle before edge G - 1, where the sequencers compute their
   // eligibility for the grant at G. A command acting at this edge hides the
-  // old capture's count at once.
+  // old capture's count at once. The register inputs go out as well, so that
+  // a sequencer can register its own lookups of the view a cycle ahead.
   //
   // A sequencer compares the position of its beat counted from the base row,
   // {row offset, bank}, with the bound {judge_row, judge_bank}: the count
   // plus the base bank, one ring back, or all ones once the count saturates.
   // Below the bound the beat is lost, and only a complete slot grants.
   for (genvar k = 0; k < 16; k++) begin : g_judge
+    logic       complete_next;
+    logic [8:0] row_next;
+    logic [2:0] bank_next;
     logic       complete_q;
     logic [8:0] row_q;
     logic [2:0] bank_q;
@@ -354,32 +431,49 @@ module capbuf_scoreboard #(
     assign judge_complete[k] = complete_q;
     assign judge_row[k] = row_q;
     assign judge_bank[k] = bank_q;
+    assign judge_complete_next[k] = complete_next;
+    assign judge_row_next[k] = row_next;
+    assign judge_bank_next[k] = bank_next;
 
-    always_ff @(posedge clk_core) begin
-      if (rst || arm[k] || clear[k]) begin
-        complete_q <= 1'b0;
-        row_q <= '0;
-        bank_q <= '0;
+    // The view has no reset term of its own, which would put the reset copy's
+    // fanout in front of every lookup. The registers it is formed from are
+    // reset within an edge, and a core reset lasts far longer.
+    always_comb begin
+      if (arm[k] || clear[k]) begin
+        complete_next = 1'b0;
+        row_next = '0;
+        bank_next = '0;
       end else begin
-        complete_q <= state[k] == COMPLETE;
+        complete_next = state[k] == COMPLETE;
         if (saturated[k]) begin
-          row_q <= '1;
+          row_next = '1;
         end else begin
-          row_q <= {count_row[k][9], count_row[k][7:0] & {8{count_row[k][8]}}};
+          row_next = {count_row[k][9], count_row[k][7:0] & {8{count_row[k][8]}}};
         end
         if (count_row[k][9] || count_row[k][8]) begin
-          bank_q <= position_bank[slot_stream[k]];
+          bank_next = position_bank[slot_stream[k]];
         end else begin
-          bank_q <= '0;
+          bank_next = '0;
         end
       end
+    end
+
+    always_ff @(posedge clk_core) begin
+      complete_q <= complete_next;
+      row_q <= row_next;
+      bank_q <= bank_next;
     end
   end
 
   // STATUS READ
-  // Slot fields are selected one-hot. Base and first timestamp read 0 until
-  // the slot has started once.
+  // The slot and the word are decoded into registers one edge after the
+  // address arrives, and the data follow one edge later, so that the address
+  // fanout and the wide read mux have a cycle each. All fields come from one
+  // edge. Base and first timestamp read 0 until the slot has started once.
   logic [15:0] status_select;
+  logic [3:0]  status_word;
+  logic        status_position;          // WRITE_POS
+  logic        status_position_stream;
   logic [1:0]  status_state;
   logic        status_stream;
   logic        status_started;
@@ -391,6 +485,24 @@ module capbuf_scoreboard #(
   logic [10:0] stream_position;
   logic [31:0] status_next;
 
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      status_select <= '0;
+      status_word <= '0;
+      status_position <= 1'b0;
+      status_position_stream <= 1'b0;
+    end else begin
+      for (int k = 0; k < 16; k++) begin
+        status_select[k] <= status_address[5:2] == 4'(k);
+      end
+      for (int w = 0; w < 4; w++) begin
+        status_word[w] <= status_address[9:6] == 4'b0001 && status_address[1:0] == 2'(w);
+      end
+      status_position <= status_address[9:1] == 9'b0_0100_0000;
+      status_position_stream <= status_address[0];
+    end
+  end
+
   always_comb begin
     status_state = '0;
     status_stream = 1'b0;
@@ -400,7 +512,6 @@ module capbuf_scoreboard #(
     status_first_ts = '0;
     status_count = '0;
     for (int k = 0; k < 16; k++) begin
-      status_select[k] = status_address[5:2] == 4'(k);
       status_state = status_state | ({2{status_select[k]}} & state[k]);
       status_stream = status_stream | (status_select[k] & slot_stream[k]);
       status_started = status_started | (status_select[k] & started[k]);
@@ -412,20 +523,14 @@ module capbuf_scoreboard #(
   end
 
   assign base_position = 11'(status_base_row * BANKS) + 11'(status_base_bank);
-  assign stream_position = 11'(position_row[status_address[0]] * BANKS) + 11'(position_bank[status_address[0]]);
+  assign stream_position = 11'(position_row[status_position_stream] * BANKS) + 11'(position_bank[status_position_stream]);
 
   always_comb begin
-    status_next = '0;
-    if (status_address[9:6] == 4'b0001) begin
-      case (status_address[1:0])
-        2'd0: status_next = {5'b0, base_position & {11{status_started}}, 11'b0, status_stream, 2'b0, status_state};
-        2'd1: status_next = status_first_ts[31:0] & {32{status_started}};
-        2'd2: status_next = status_first_ts[63:32] & {32{status_started}};
-        default: status_next = {19'b0, status_count};
-      endcase
-    end else if (status_address[9:1] == 9'b0_0100_0000) begin
-      status_next = {21'b0, stream_position};
-    end
+    status_next = ({32{status_word[0]}} & {5'b0, base_position & {11{status_started}}, 11'b0, status_stream, 2'b0, status_state})
+                  | ({32{status_word[1]}} & status_first_ts[31:0] & {32{status_started}})
+                  | ({32{status_word[2]}} & status_first_ts[63:32] & {32{status_started}})
+                  | ({32{status_word[3]}} & {19'b0, status_count})
+                  | ({32{status_position}} & {21'b0, stream_position});
   end
 
   always_ff @(posedge clk_core) begin

@@ -2783,7 +2783,69 @@ module capbuf_tb;
       check_slot_registers(6);
       step_passed("command, status and register reads back to back");
 
+      test_start_counts();
       test_start_compare();
+    endtask
+
+    // Sixteen short captures follow one another on one stream with dropped beats between them, so that each
+    // starts while no slot of the stream captures. Every complete slot counts the beat that starts a later
+    // capture, and its count is its own length plus those of all later captures. Slot 0 is then armed once
+    // more, so that slot 15 also sees a start.
+    static task automatic test_start_counts();
+      int          lengths [SLOTS];
+      int          expected;
+      logic [63:0] start;
+      watchdog_edges = core_edges + 20000;
+      for (int s = 0; s < 2; s++) begin
+        start = 64'hD_0000 + 64'(s) * 64'h1_0000;
+        for (int k = 0; k < SLOTS; k++) begin
+          lengths[k] = 1 + (k + s) % 4;
+          arm_slot(k, s, 8'h7B, start + 64'(16 * k), lengths[k]);
+        end
+        add_burst(s, core_edges + 2, 16 * SLOTS + 4, 8'h7B, start - 64'd4);
+        wait_edges(16 * SLOTS + 20);
+        expected = 0;
+        for (int k = SLOTS - 1; k >= 0; k--) begin
+          expected += lengths[k];
+          if (slot_state(k) != COMPLETE || slot_count(k) != expected)
+            fail($sformatf("bench: slot %0d in state %0d with count %0d, expected complete with %0d", k, slot_state(k),
+                           slot_count(k), expected));
+        end
+        for (int k = 0; k < SLOTS; k++)
+          check_slot_registers(k);
+
+        arm_slot(0, s, 8'h7B, start + 64'(16 * SLOTS), 2);
+        add_burst(s, core_edges + 2, 8, 8'h7B, start + 64'(16 * SLOTS - 4));
+        wait_edges(20);
+        if (slot_count(15) != lengths[15] + 2)
+          fail($sformatf("bench: slot 15 has count %0d, expected %0d", slot_count(15), lengths[15] + 2));
+        for (int k = 0; k < SLOTS; k++)
+          check_slot_registers(k);
+
+        // Arms while the stream writes every cycle, so that each arm meets a beat that the old capture
+        // counts, and the new capture's count must still start at 0. Slot 1 takes over the writing before
+        // slot 0 is armed again, because whether the only capturing slot's last beat is written depends on
+        // the edge at which its arm acts. Its start lies far enough ahead that no beat meets its own arm.
+        arm_slot(0, s, 8'h7B, start + 64'(16 * SLOTS + 16), 2048);
+        flow_tag[s] = 8'h7B;
+        flow_ts[s] = start + 64'(16 * SLOTS + 16);
+        flow_gap[s] = 0;
+        flow_on[s] = 1'b1;
+        wait_slot_state(0, CAPTURING, 20);
+        for (int k = 2; k < SLOTS; k++) begin
+          arm_slot(k, s, 8'h7C, 64'h0, 1);
+          check_slot_registers(k);
+        end
+        arm_slot(1, s, 8'h7B, flow_ts[s] + 64'd400, 2048);
+        wait_slot_state(1, CAPTURING, 500);
+        arm_slot(0, s, 8'h7C, 64'h0, 1);
+        check_slot_registers(0);
+        flow_on[s] = 1'b0;
+        wait_edges(10);
+        check_slot_registers(1);
+        check_write_position(s);
+      end
+      step_passed("start beats counted by complete slots, and counts cleared by an arm at a counted beat, every slot on both streams");
     endtask
 
     // SLOT_TS_LO against the first timestamp of the slot's capture in the bench.

@@ -320,6 +320,60 @@ def lost_beat_bounds(name, writer):
     return case
 
 
+def window_bounds(rng):
+    case = CaseText("window_bounds")
+
+    # Short captures, each starting where the one before it ends, and slots that stay armed, because a window
+    # beyond its capture is refused on the length alone. Between them the last offsets have every bit clear
+    # and set.
+    captured = {0: 1, 1: 3, 2: 37, 3: 100, 4: 300, 8: 2, 9: 5, 10: 170, 11: 64, 12: 853}
+    armed = {5: 2048, 6: 1025, 7: 682, 13: 1024, 14: 1366, 15: 683}
+    lengths = {**captured, **armed}
+    written = [0, 0]
+    for slot, length in sorted(lengths.items()):
+        stream = slot // 8
+        ts0 = 0x90000 + 0x10000 * stream
+        if slot in captured:
+            case.arm(slot, stream, 3, ts0 + written[stream], length)
+            written[stream] += length
+        else:
+            case.arm(slot, stream, 4, ts0, length)
+    for stream in range(2):
+        case.burst(stream, 0, written[stream], 3, 0x90000 + 0x10000 * stream)
+
+    # Windows whose last offset is one past the capture's, offset + count = L. At every bit of the compare
+    # and for each pair of its three inputs (offset and not last offset, count and not last offset, offset
+    # and count), some window has just that pair set, so losing that carry alone passes an error window.
+    patterns = ((1, 0, 0), (0, 1, 0), (1, 1, 1))   # offset bit, count bit, last offset bit
+    choices = {}
+    for bit in range(11):
+        for pattern in patterns:
+            found = []
+            for slot, length in lengths.items():
+                if (length - 1) >> bit & 1 != pattern[2]:
+                    continue
+                for offset in range(2048):
+                    count = length - offset
+                    if 0 <= count < 2048 and (offset >> bit & 1, count >> bit & 1) == pattern[:2]:
+                        found.append((slot, offset, count))
+            assert found, f"window_bounds: no window for bit {bit} and pattern {pattern}"
+            choices[(bit, pattern)] = found
+
+    # Per reader, one error window of each kind in a random order, then windows that end exactly on the last
+    # offset of every capture: its last beat alone, and a short one.
+    ready = max(written) + 10
+    for reader in range(READERS):
+        errors = [rng.choice(found) for found in choices.values()]
+        rng.shuffle(errors)
+        for index, (slot, offset, count) in enumerate(errors):
+            case.request(reader, 10, slot, offset, count, index % 16)
+        for index, (slot, length) in enumerate(sorted(captured.items())):
+            case.request(reader, ready, slot, length - 1, 0, index)
+            count = rng.randrange(min(length, 24))
+            case.request(reader, ready, slot, length - 1 - count, count, 15 - index)
+    return case
+
+
 # CHECKS
 
 def check_windows(name, case_run):
@@ -360,7 +414,7 @@ def main():
     rng = random.Random(SEED)
     builders = (basic, contention, out_of_order, errors, credits, early_read, workload, round_robin,
                 first_beat_bounds, lambda rng: lost_beat_bounds("lost_beat_bounds", 7),
-                lambda rng: lost_beat_bounds("lost_beat_bounds_swapped", 0))
+                lambda rng: lost_beat_bounds("lost_beat_bounds_swapped", 0), window_bounds)
     print("beats taken per lane 0 to 7 (all/error), then the workload figures")
     for builder in builders:
         case_text = builder(rng)
@@ -398,6 +452,9 @@ def main():
                 assert error_beats == [56] * READERS, f"{name}: error beats per lane {error_beats}"
             if name == "first_beat_bounds":
                 assert not any(b.error for b in case_run.taken), f"{name}: an error beat"
+            if name == "window_bounds":
+                error_beats = [sum(b.error for b in case_run.taken if b.lane == r) for r in range(READERS)]
+                assert error_beats == [33] * READERS, f"{name}: error beats per lane {error_beats}"
 
         if name == "early_read":
             assert traces["A0"] != traces["B0"], "early_read: A0 and B0 traces are equal"

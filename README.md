@@ -57,6 +57,17 @@ third pass (runs/top_a0_place3.rst).
 | about 170,000 placed cells | 8 x 11,750 in the routed banks and about 130,000 in the top after its tree | bank sign-off; top pass 3 |
 | B0 patch at most 400 top cells | about 210 gates changed, +179 cells by resynthesis (estimate) | cluster rework |
 
+## Mutants
+
+The bench catches every mutant of the default draw but one, in the control
+group (19 of 20; 30 of 30 over all modules). The survivor holds
+`u_control.command_valid` at one while a command is held. That signal only
+enables the clock gate of the scoreboard's held command fields, which the
+fabric side keeps stable, so the mutant reloads equal values: a slot reads
+those fields only at an arm edge, which loads the same command in both
+designs, and an idle slot's fields reach no output. The sign-off tool's own
+proof gave up within its time limit, so the survivor stays counted.
+
 ## Layout
 
 | Path | Contents |

@@ -24,10 +24,17 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 file mkdir $build/reports
 
-# The flow leaves scan_en free, so that hold on the shift paths is repaired with the rest.
 proc read_mode {mode} {
   read_sdc constraints/capbuf/$mode.sdc
+}
+
+# Hold is repaired with scan_en free, so that the scan paths are repaired with the functional ones. Setup
+# keeps the functional mode's scan_en of 0: with it free, repair spent its passes on scan inputs of the
+# banks timed at the functional period (-627 ps), which shift at the tester's rate.
+proc repair_hold_with_scan {args} {
   unset_case_analysis [get_ports scan_en]
+  repair_timing -hold {*}$args
+  set_case_analysis 0 [get_ports scan_en]
 }
 read_mode func
 source $platform/setRC.tcl
@@ -115,14 +122,16 @@ puts "clock gates: [llength $gates] gates, $clones clones, at most $clock_gate_f
 # TRUNK
 # clk_core enters on the west edge. A line of buffers takes it to a root at the south mouth of the channel
 # between banks 3 and 4, in the middle of the bank row, so that no register sees the west edge earlier
-# than the rest. The trunk runs just south of the bank row, north of the keep-out.
+# than the rest. The trunk runs 30 um south of the bank row, below the rows of the lane links, whose chain
+# segments run east to west along those rows. At 4 um the global router detoured the trunk and the bank
+# branches around them, and the banks' clock arrived up to 300 ps later than the placement estimate.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "capbuf_bank" && [regexp {(\d+)} [$inst getName] -> k]} {
     set bank_box($k) [$inst getBBox]
   }
 }
 set root_x [expr {([$bank_box(3) xMax] + [$bank_box(4) xMin]) / 2}]
-set trunk_y [expr {[$bank_box(0) yMin] - round(4.0 * $dbu)}]
+set trunk_y [expr {[$bank_box(0) yMin] - round(30.0 * $dbu)}]
 set port_box [[$block findBTerm clk_core] getBBox]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 set west_x [$bank_box(0) xMin]
@@ -571,7 +580,7 @@ set repair_limit [expr {[info exists ::env(TOP_REPAIR_ITERATIONS)] ? [list -max_
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns {*}$repair_limit -verbose
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+repair_hold_with_scan -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns {*}$repair_limit -verbose
 detailed_placement
 

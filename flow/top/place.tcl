@@ -68,7 +68,7 @@ dict for {name boxes} $fence_boxes {
 # Registers and clock gates join their fence by name. The stream's timestamp, tag and valid registers
 # feed only the slot match, so they stand with the cluster; the samples stay in the west column.
 # The core side of the command crossing stands with the cluster, which its command fields feed (placed in
-# the west column, command_slot to a sequencer's ask_stream missed by 1,046 ps); the crossing itself has a
+# the west column, the command slot to a sequencer's ask_stream missed by 1,046 ps); the crossing itself has a
 # whole core period. Each region's copy of the core reset joins its region.
 set members [list \
   cluster {^(u_read_cluster\.|u_control\.|gen_stream\[[01]\]\.u_ingress\.(beat_(ts|tag|valid)|u_match_gate)|reader_(stage|enable))} \

@@ -43,11 +43,15 @@ if {$start eq "global"} {
   read_db $build/cts.odb
   set_layers
 
-  # The port budgets count from the mean arrival at the registers of the built tree. The flow leaves
-  # scan_en free, so that hold on the shift paths is repaired with the rest.
+  # The port budgets count from the mean arrival at the registers of the built tree. Hold is repaired
+  # with scan_en free and setup with the functional mode's scan_en of 0, as in the tree stage.
   proc read_mode {mode} {
     read_sdc constraints/capbuf/$mode.sdc
+  }
+  proc repair_hold_with_scan {args} {
     unset_case_analysis [get_ports scan_en]
+    repair_timing -hold {*}$args
+    set_case_analysis 0 [get_ports scan_en]
   }
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
@@ -91,7 +95,7 @@ if {$start eq "global"} {
     repair_design
   }
   repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns {*}$repair_limit -verbose
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+  repair_hold_with_scan -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
   puts "repaired: [slack_by_corner]"
   # The shift mode comes last, since the core reset's test-mode input delay outlives a later read of the
   # functional mode.

@@ -25,3 +25,6 @@ top_a0_route,4119bae,capbuf,global_route,-1.467,-2647.16,-0.289,290800,,,,"five 
 top_a0_route,4119bae,capbuf,detail_route,,,,,291579,,,"two router iterations from the global route, 12 threads, 1 h 37 min, 40 GB peak; 551657 after the first"
 top_a0_place4,b674251,capbuf,place,-0.864,-321.49,0.018,,,,,"links dealt to 96 rows per bank edge, 55 um band under the banks, 15659 repair buffers; same netlist as top_a0_place3"
 top_a0_place4,b674251,capbuf,global_route,-0.861,-598.52,,0,,,,"M2 and M3 at 70% outside dense tiles (35% and 50% inside); 0 overflow after ten rounds, 18239 after five (M5 over the banks' M7 strap columns)"
+top_a0_place5,8df1447,capbuf,synth,,,,,,,74476,"reworked read cluster; total cells in files.synth"
+top_a0_place5,8df1447,capbuf,place,-0.978,-403.54,0.017,,,,,"scripts of top_a0_place4; worst path scoreboard write_bank to every reader's decode, 12581 repair buffers"
+top_a0_place5,8df1447,capbuf,global_route,-1.040,-691.78,,17268,,,,"five rounds"

@@ -1,0 +1,60 @@
+Top A0, second route
+====================
+
+The fourth placement (runs/top_a0_place4.rst, global route without
+overflow) was scan-stitched, given its clock tree and routed, on the netlist
+of the third pass. Tree with 8 threads, routing with 12 and 13.
+
+Clock tree
+----------
+
+The tree stage now reports the functional mode before it reads the shift
+mode: read after it, the shift mode's input delay on ``rst_core_n`` stayed in
+the functional mode and gave the -1,612 ps of the first route. Arrivals at
+SS after the tree, on placement parasitics::
+
+  SS free    1993 sinks, mean 1429.4 ps, min  955.0 ps, max 1481.9 ps
+  SS gated   9494 sinks, mean 1432.7 ps, min 1347.7 ps, max 1489.1 ps
+  SS bank       8 sinks, mean 1420.9 ps, min 1419.3 ps, max 1423.5 ps
+
+7,632 hold buffers (6,624 functional, 1,008 shift). Setup at SS is
+-627 ps, on a bank's scan input timed at the functional period, since the
+flow left ``scan_en`` free for setup repair too; the cluster's worst is
+-509 ps. Hold at FF is -15.9 ps at the ``scan_in[1]`` port.
+
+Global route
+------------
+
+No overflow, after 41 minutes (12 of 50 rounds)::
+
+  Total         70465423       8757258           12.43%             0 /  0 /  0
+  global route: SS: setup -934.2 ps, tns -1442867.8 ps, hold -144.4 ps
+
+Hold on global-route parasitics is -144 ps at FF, at bank 3's write inputs
+from the stream 1 write bus. The clock reaches the banks 300 ps later than
+on placement parasitics (bank 3's pin at 975 ps against 672 ps at FF), while
+the launching registers' leaves move by 160 ps. The trunk and the bank
+branches ran 4 um below the banks, in the rows of the lane links, whose chain
+segments run east to west along the same rows; their nets detoured on M5
+(``clock_banks_551_0``: 42 um apart, 78 um of guides, 7.1 fF estimated at
+placement and 14.2 fF after global route). Hold repair on these parasitics
+moved the worst from -144 to -98 ps in 120 iterations and 20 minutes and was
+stopped; the detailed route starts from the database saved after global
+route, and hold is to be repaired on the routed database's extracted
+parasitics (ECO stage).
+
+For the next pass the trunk runs 30 um below the banks, below the link rows,
+and setup repair keeps ``scan_en`` at 0 as the functional mode does.
+
+Detailed route
+--------------
+
+A restart from the saved global route did not receive its start point (the
+variable was set before ``cd`` in the make recipe) and began the global
+route again; it was stopped after 12 minutes and the recipe fixed.
+
+From the global route, 13 threads::
+
+  [INFO DRT-0199]   Number of violations = 31501.   (first iteration, 44 minutes, 35.6 GB peak)
+
+against 551,657 after the first iteration of the first route.

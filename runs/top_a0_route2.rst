@@ -53,8 +53,18 @@ A restart from the saved global route did not receive its start point (the
 variable was set before ``cd`` in the make recipe) and began the global
 route again; it was stopped after 12 minutes and the recipe fixed.
 
-From the global route, 13 threads::
+From the global route, 13 threads. The router converged in seven
+iterations and 2 h 05 min, at 38.3 GB peak::
 
-  [INFO DRT-0199]   Number of violations = 31501.   (first iteration, 44 minutes, 35.6 GB peak)
+  iteration   0      1      2      3     4     5     6
+  violations  31501  3704   1926   33    1     1     0
 
-against 551,657 after the first iteration of the first route.
+  Total wire length = 5002233 um.
+  Total number of vias = 1369817.
+  [INFO ANT-0002] Found 0 net violations.
+  [INFO ANT-0001] Found 0 pin violations.
+
+The first route's first iteration left 551,657. The stage wrote
+``route.odb`` and then stopped on a line of its script that had been edited
+while it ran (the script is read as it runs); nothing after ``write_db`` was
+lost.

@@ -3415,6 +3415,15 @@ module capbuf_tb;
   endclass
 
   // MAIN
+  // ASSERTION CONTROL
+  // The design's assertions wait until every reset copy has acted: from a random start a bank's own reset
+  // register holds its start value for the first edges, and its assertions would judge random state.
+  initial begin : assertion_control
+    $assertoff;
+    wait (checks_on);
+    $asserton;
+  end
+
   initial begin : main
     int seed;
     if (!$value$plusargs("test=%s", test_name))

@@ -339,7 +339,8 @@ foreach master_name $spares {
   set y [expr {$cluster_y1 + (($index / $columns) + 1) * $y_step}]
   if {$index % 8 == 0} {
     set tie [odb::dbInst_create $block $tie_master spare_tie_[expr {$index / 8}]]
-    set tie_net [odb::dbNet_create $block spare_tie_[expr {$index / 8}]]
+    # The net's name differs from the tie's: with one name the SPEF reader took the net's nodes for the tie's pins.
+    set tie_net [odb::dbNet_create $block spare_low_[expr {$index / 8}]]
     [$tie findITerm L] connect $tie_net
     lappend tie_nets $tie_net
     $tie setLocation [expr {round($x * $dbu)}] [expr {round(($y - 1.0) * $dbu)}]

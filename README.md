@@ -10,17 +10,20 @@ Revision A0 is the base; revision B0 (early read) is a functional ECO on it.
 
 ![Routed bank partition](doc/images/bank_routed.png)
 
-The placed top (banks in blue, keep-out in green, fences in orange) is in
+The placed top (banks in blue, keep-out in green, fences in orange; the
+diagonal stripes are the lane links, dealt row by row) is in
 `doc/images/top_placed.png`.
 
 The design is **not signed off**. The bank partition passed its full
 sign-off (`signoff run signoff/capbuf_bank.toml`: SIGNOFF PASS, 27 checks,
-runs/bank_a0_signoff3.rst). The top level is placed, scan-stitched, has
-its clock tree and is routed, but not clean: 291,579 router violations after
-two iterations, which follow 290,800 global-route overflows
-(runs/top_a0_route.rst). Its clean route, GDS and sign-off are the open
-items, which stand in `signoff/pending` with their figures. The top misses timing in the read
-cluster's deep logic and is over its cell count.
+runs/bank_a0_signoff3.rst). The top level is placed, scan-stitched, has its
+clock tree, and is routed with no router or antenna violation and streamed
+to GDS (fourth pass, runs/top_a0_place4.rst and runs/top_a0_route2.rst). It
+misses timing: setup by 858 ps at SS and hold by 128 ps at FF on the final
+parasitics, with 13,729 slew violations, because repair after global route
+was skipped. The misses stand in `signoff/pending` with their figures. That
+route used the netlist from before the read cluster's rework, which is in
+the RTL now and was placed once (runs/top_a0_place5.rst).
 
 Where `signoff` does not measure something, the project's own checks stand
 beside it: `scripts/fourstate.sh` (four-state reset), `make scan-shift-bank`
@@ -35,13 +38,15 @@ bad input (tests/cases/README.rst).
 Figures come from the runs named in the last column, each listed in
 `runs/runs.csv` with its commit; "bank sign-off" is the full `signoff run` of
 the bank (runs/bank_a0_signoff3.rst), "bench" the top's bench under
-`signoff run --only bench` on the same sources, "top pass 3" the top's
-third pass (runs/top_a0_place3.rst).
+`signoff run --only bench` on the same sources, "top pass 3" and "top
+pass 4" the top's third and fourth passes (runs/top_a0_place3.rst,
+runs/top_a0_route2.rst), "top placement 5" the placement of the reworked
+read cluster (runs/top_a0_place5.rst).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| `clk_core` 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | bank: +10.8 ps after routing; top: -785 ps placed, -983 ps at global route (read cluster logic depth; not met) | bank sign-off; top pass 3 |
-| hold at SS and FF, 8 ps uncertainty | bank: +3.8 ps SS, +0.4 ps FF; top: +5.8 ps SS, +3.8 ps FF after the tree (placement parasitics) | bank sign-off; top pass 3 |
+| `clk_core` 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | bank: +10.8 ps after routing; top: -858 ps on final parasitics (bank to lane chains, scan outputs in the functional mode, read cluster); reworked cluster -978 ps placed; not met | bank sign-off; top pass 4; top placement 5 |
+| hold at SS and FF, 8 ps uncertainty | bank: +3.8 ps SS, +0.4 ps FF; top: -158 ps SS, -128 ps FF on final parasitics (bank write inputs, input ports) | bank sign-off; top pass 4 |
 | `clk_fabric` 300 MHz, 100 ps setup uncertainty | AHB paths met at placement | top pass 3 |
 | aggregate throughput, at least 6 beats per cycle | 7.969 | bench `workload` |
 | one reader, at least 0.99 beats per cycle | 1.000 | bench `workload` |
@@ -50,12 +55,12 @@ third pass (runs/top_a0_place3.rst).
 | partition utilization 52% at start | 51.7% at start, 53.9% routed | bank sign-off, `make check-final-bank` |
 | channels at most 12 um, away from the keep-out | 9.7 to 10.1 um; nearest channel 25 um from the keep-out | `scripts/check_top_floorplan.tcl` |
 | keep-out 30 x 30 um, no cells, no routing below M5 | placement blockage and M1 to M4 obstructions | `scripts/check_top_floorplan.tcl` |
-| partitions on M1 to M6, top on M1 to M7 | bank routed on M2 to M6; top set to M7 | bank sign-off |
-| SLVT at most 25% of cells | bank 0% (RVT and LVT only) | `make check-final-bank` |
-| static IR drop at most 3% per rail (bank 1%, top 2%) | bank 0.33% at 5 mW per SRAM; top not run | bank sign-off |
-| planned cells: 38,000 per bank, 36,000 at top (at most 1.5 times) | bank 7,382 logic cells; top 69,070 (over 54,000) | bank sign-off; top pass 3 |
-| about 170,000 placed cells | 8 x 11,750 in the routed banks and about 130,000 in the top after its tree | bank sign-off; top pass 3 |
-| B0 patch at most 400 top cells | about 210 gates changed, +179 cells by resynthesis (estimate) | cluster rework |
+| partitions on M1 to M6, top on M1 to M7 | bank routed on M2 to M6; top routed on M2 to M7, no router violation | bank sign-off; top pass 4 |
+| SLVT at most 25% of cells | bank 0% (RVT and LVT only); top RVT and LVT only | `make check-final-bank`; top pass 4 |
+| static IR drop at most 3% per rail (bank 1%, top 2%) | bank 0.33% at 5 mW per SRAM; top see its sign-off run | bank sign-off |
+| planned cells: 38,000 per bank, 36,000 at top (at most 1.5 times) | bank 7,382 logic cells; top 68,450 with the reworked cluster (over 54,000) | bank sign-off; top placement 5 |
+| about 170,000 placed cells | 193,000: 8 x 11,750 in the routed banks and 99,043 in the routed top (without taps and fill) | bank sign-off; top pass 4 |
+| B0 patch at most 400 top cells | about 220 gates changed by hand estimate, no flop | cluster rework |
 
 ## Mutants
 

@@ -61,7 +61,9 @@ see 10 fF.
 Floorplan
 ---------
 
-* The outline is 1,266 x 452 um. Estimators sit above and below it:
+* The outline is 1,266 x 452 um (572,232 um2, 2.8:1), with the banks at
+  52% partition utilization at the start of their flow. Estimators sit
+  above and below it:
   readers 0 to 3 connect on the north edge and readers 4 to 7 on the south
   edge. Streams, AHB, clocks, resets and scan are on the west edge.
 * A 30 x 30 um keep-out for the thermal and process monitor is centred at

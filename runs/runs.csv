@@ -31,3 +31,4 @@ top_a0_place5,8df1447,capbuf,global_route,-1.040,-691.78,,17268,,,,"five rounds"
 top_a0_route2,b674251,capbuf,cts,-0.627,-709.88,-0.0159,,,,,"fourth placement; setup worst on a bank scan input with scan_en free; cluster -0.509; 7632 hold buffers; FF hold at the scan_in[1] port"
 top_a0_route2,b674251,capbuf,global_route,-0.934,-1442.87,-0.144,0,,,,"after the tree, 12 rounds, 41 min; hold at bank 3 write inputs, bank clock 300 ps later than on placement parasitics"
 top_a0_route2,e0f6818,capbuf,detail_route,,,,,0,,,"from the global route without repair, 13 threads, 7 iterations, 2 h 05 min, 38.3 GB; 0 antenna violations"
+top_a0_route2,e0f6818,capbuf,final,-0.858,-1522.61,-0.128,,,,99043,"final parasitics (OpenRCX); 13729 slew violations; no repair after global route; GDS written"

@@ -68,3 +68,49 @@ The first route's first iteration left 551,657. The stage wrote
 ``route.odb`` and then stopped on a line of its script that had been edited
 while it ran (the script is read as it runs); nothing after ``write_db`` was
 lost.
+
+Final database
+--------------
+
+``flow/top/final.tcl`` (fill in the bins that hold cells, netlist,
+extraction, timing by mode), 12 threads, 13 minutes, and the GDS in 2::
+
+  func     setup at SS  -857.9 ps (tns -1522609.1 ps), hold at SS -158.0 ps, hold at FF -127.9 ps
+  electrical violations: slew 13729 capacitance 0 fanout 0
+  cells 99043 without taps and fill, cell area 13612 um2
+  clock tree cells 2219, hold buffers 7753, other buffers 19514
+
+The worst setup paths are the scan outputs, timed at the functional period
+from the chains' last flops (``bank_rst_n[7]`` to ``scan_out[14]``, -858 ps),
+and bank 0 to the lane registers through the OR chains (-824 ps), whose links
+drive their 142 um segments at up to 650 ps of slew. Hold misses are at the
+``scan_in`` and ``obs`` input ports and at the banks' write inputs. None of
+these had repair after global route.
+
+``make check-final-top`` passes on the final database::
+
+  PASS SLVT share: 0 of 141531 cells (0.0%, at most 25%)
+  PASS channels: 7 between the banks, 9.70 to 10.13 um (10 um, at most 12), the nearest 44.9 um from the keep-out
+  PASS keep-out: 0 nets with metal below M5 over it
+  PASS die: 1266.0 x 452.0 um, 572232 um2, 2.80:1 (about 3:1, 2.8 at least), utilization 23.1% (14851 um2 of cells and 116329 um2 of banks over a core of 568490 um2)
+
+Sign-off
+--------
+
+``signoff run signoff/capbuf.toml`` without drc (``--only`` every other
+check), 8 cores, on commit e0f6818 with patience 4. At the time of this
+record it had passed lock, design, bench, coverage, mutants and placement,
+and the antenna check found no violation. The final netlist could not be
+read by gatesim, equiv, rtl, structure and crossings::
+
+  ERROR: Cannot add cell `\spare_tie_0' because a signal with the same name was already created
+
+since each spare tie cell and its net shared a name (fixed in the place stage
+for the next pass). The gate-level runs of the synthesized netlist stopped at
+the first edge on a bank assertion that judged the bank's random start state
+before its reset copy had acted; the bench now turns assertions on after the
+reset. The other checks were still running.
+
+Not run: the ECO round (its first run was stopped when memory ran out beside
+the sign-off run), drc, flat timing, the top clock report, the top's scan
+shift simulation and IR split.

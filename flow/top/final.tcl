@@ -25,46 +25,51 @@ read_db $build/$final_from.odb
 set block [ord::get_db_block]
 file mkdir $build/reports
 
+# NAMES
+# A net that shares its name with an instance (the spare ties of earlier placements) is renamed, since the
+# netlist reader refuses the pair.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # FILL
 # Plain fillers only, since the decaps carry M1 shapes and fill goes in after routing. Each flavour needs
-# its own, because a filler takes the implant of the gap that it fills. The top's cells cover a fifth of
-# its rows, and filling every gap took 15 million cells (a 3 GB database), so only the 10 um bins that hold
-# a logic cell, and their neighbours, are filled: the others are covered by temporary blockages.
-set bin [ord::microns_to_dbu 10.0]
+# its own, because a filler takes the implant of the gap that it fills. The top's cells cover a fortieth of
+# its core, and filling the 10 um bins around every cell took 8.5 million fillers, a 2.2 GB database that
+# the sign-off run could not hold in memory. Only gaps of up to 2 um between cells of one row are filled;
+# longer gaps are covered by temporary blockages and stay open, wider than any implant or well spacing.
+set longest_gap [ord::microns_to_dbu 2.0]
 set core [$block getCoreArea]
-set columns [expr {([$core xMax] - [$core xMin] + $bin - 1) / $bin}]
-set rows [expr {([$core yMax] - [$core yMin] + $bin - 1) / $bin}]
-array set used {}
+array unset row_cells
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
-  lassign [$inst getLocation] x y
-  set column [expr {($x - [$core xMin]) / $bin}]
-  set row [expr {($y - [$core yMin]) / $bin}]
-  for {set i -1} {$i <= 1} {incr i} {
-    for {set j -1} {$j <= 1} {incr j} {
-      set used([expr {$column + $i}],[expr {$row + $j}]) 1
-    }
-  }
+  if {[$master isBlock]} continue
+  set box [$inst getBBox]
+  lappend row_cells([$box yMin]) [list [$box xMin] [$box xMax]]
 }
 set blockages {}
-for {set row 0} {$row < $rows} {incr row} {
-  set start -1
-  for {set column 0} {$column <= $columns} {incr column} {
-    set empty [expr {$column < $columns && ![info exists used($column,$row)]}]
-    if {$empty && $start < 0} {
-      set start $column
-    } elseif {!$empty && $start >= 0} {
-      set x1 [expr {[$core xMin] + $start * $bin}]
-      set y1 [expr {[$core yMin] + $row * $bin}]
-      set x2 [expr {min([$core xMin] + $column * $bin, [$core xMax])}]
-      set y2 [expr {min($y1 + $bin, [$core yMax])}]
-      lappend blockages [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
-      set start -1
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y1 [$box yMin]
+  set y2 [$box yMax]
+  set spans {}
+  if {[info exists row_cells($y1)]} { set spans [lsort -integer -index 0 $row_cells($y1)] }
+  set edge [$box xMin]
+  foreach span [concat $spans [list [list [$box xMax] [$box xMax]]]] {
+    lassign $span left right
+    if {$left - $edge > $longest_gap} {
+      lappend blockages [odb::dbBlockage_create $block $edge $y1 $left $y2]
     }
+    set edge [expr {max($edge, $right)}]
   }
 }
-puts "fill: [llength $blockages] empty stretches left unfilled"
+puts "fill: [llength $blockages] gaps longer than 2 um left open"
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage

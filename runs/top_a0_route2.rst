@@ -94,22 +94,32 @@ these had repair after global route.
   PASS keep-out: 0 nets with metal below M5 over it
   PASS die: 1266.0 x 452.0 um, 572232 um2, 2.80:1 (about 3:1, 2.8 at least), utilization 23.1% (14851 um2 of cells and 116329 um2 of banks over a core of 568490 um2)
 
+The first final database filled the 10 um bins around every cell: 8.5
+million fillers, a 2.2 GB database, 922 MB of DEF and 853 MB of GDS, on which
+the sign-off run below ran out of memory (its own process held 31.7 GB when
+the kernel stopped it). The final stage now fills only the gaps of up to
+2 um between cells of one row, and renames the 42 spare tie nets that shared
+their cells' names. On the same routed database that gave 315,497 fillers,
+376 MB of database and 213 MB of DEF, in 6 minutes; timing and electrical
+figures are unchanged (13,761 slew violations).
+
 Sign-off
 --------
 
-``signoff run signoff/capbuf.toml`` without drc (``--only`` every other
-check), 8 cores, on commit e0f6818 with patience 4. At the time of this
-record it had passed lock, design, bench, coverage, mutants and placement,
-and the antenna check found no violation. The final netlist could not be
-read by gatesim, equiv, rtl, structure and crossings::
+The first run (``signoff run signoff/capbuf.toml`` without drc, 8 cores, on
+commit e0f6818 with patience 4) passed lock, design, bench, coverage,
+mutants and placement, and the antenna check found no violation, before it
+ran out of memory in the grid check. On it, gatesim, equiv, rtl, structure
+and crossings could not read the final netlist::
 
   ERROR: Cannot add cell `\spare_tie_0' because a signal with the same name was already created
 
-since each spare tie cell and its net shared a name (fixed in the place stage
-for the next pass). The gate-level runs of the synthesized netlist stopped at
-the first edge on a bank assertion that judged the bank's random start state
-before its reset copy had acted; the bench now turns assertions on after the
-reset. The other checks were still running.
+and the gate-level runs of the synthesized netlist stopped at the first edge
+on a bank assertion that judged the bank's random start state before its
+reset copy had acted; the bench now turns assertions on after the reset.
+
+A second run on the refilled database, 4 cores, with the bench's assertion
+control, was started; its results are not part of this record.
 
 Not run: the ECO round (its first run was stopped when memory ran out beside
 the sign-off run), drc, flat timing, the top clock report, the top's scan

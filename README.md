@@ -19,11 +19,14 @@ sign-off (`signoff run signoff/capbuf_bank.toml`: SIGNOFF PASS, 27 checks,
 runs/bank_a0_signoff3.rst). The top level is placed, scan-stitched, has its
 clock tree, and is routed with no router or antenna violation and streamed
 to GDS (fourth pass, runs/top_a0_place4.rst and runs/top_a0_route2.rst). It
-misses timing: setup by 858 ps at SS and hold by 128 ps at FF on the final
-parasitics, with 13,729 slew violations, because repair after global route
-was skipped. The misses stand in `signoff/pending` with their figures. That
-route used the netlist from before the read cluster's rework, which is in
-the RTL now and was placed once (runs/top_a0_place5.rst).
+misses timing: setup by 858 ps at SS and hold by 158 ps on the final
+parasitics, with 13,723 slew violations, because repair after global route
+was skipped. Its first sign-off run (every check but drc) passes lock,
+design, bench, coverage, mutants, gatesim, placement, macros, grid, antenna,
+power, parasitics and corners; the misses stand in `signoff/pending` with
+their figures. That route used the netlist from before the read cluster's
+rework, which is in the RTL now and was placed once
+(runs/top_a0_place5.rst).
 
 Where `signoff` does not measure something, the project's own checks stand
 beside it: `scripts/fourstate.sh` (four-state reset), `make scan-shift-bank`
@@ -46,7 +49,7 @@ read cluster (runs/top_a0_place5.rst).
 | Target (specification) | Measured | Run |
 |---|---|---|
 | `clk_core` 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | bank: +10.8 ps after routing; top: -858 ps on final parasitics (bank to lane chains, scan outputs in the functional mode, read cluster); reworked cluster -978 ps placed; not met | bank sign-off; top pass 4; top placement 5 |
-| hold at SS and FF, 8 ps uncertainty | bank: +3.8 ps SS, +0.4 ps FF; top: -158 ps SS, -128 ps FF on final parasitics (bank write inputs, input ports) | bank sign-off; top pass 4 |
+| hold at SS and FF, 8 ps uncertainty | bank: +3.8 ps SS, +0.4 ps FF; top: -158 ps SS, -128 ps FF on final parasitics (bank write inputs, input ports) | bank sign-off; top pass 4 sign-off |
 | `clk_fabric` 300 MHz, 100 ps setup uncertainty | AHB paths met at placement | top pass 3 |
 | aggregate throughput, at least 6 beats per cycle | 7.969 | bench `workload` |
 | one reader, at least 0.99 beats per cycle | 1.000 | bench `workload` |

@@ -118,8 +118,31 @@ and the gate-level runs of the synthesized netlist stopped at the first edge
 on a bank assertion that judged the bank's random start state before its
 reset copy had acted; the bench now turns assertions on after the reset.
 
-A second run on the refilled database, 4 cores, with the bench's assertion
-control, was started; its results are not part of this record.
+A second run on the refilled database (4 cores, commit e0f6818 with the
+bench's assertion control and patience 4 as committed later; bench,
+coverage, mutants and faults left out, since the first run had passed them
+on the same RTL) gave, within the first 31 minutes:
+
+============ ======================================================================
+Check        Result
+============ ======================================================================
+gatesim      pass: 24 runs on the synthesized and the final netlist
+placement    pass
+grid         pass
+macros       pass
+antenna      pass (the kit has no antenna rules)
+power        pass; each bank counts with the 32.16 mW of its own run
+parasitics   pass
+corners      pass
+size         69,070 logic cells against 54,000
+structure    8 unread AHB inputs not listed; scan_out[0] read as driven twice
+equiv, rtl   u_reset_sync.first_stage and the 64 bank scan inputs differ
+crossings    the request synchronizer's reset clear not listed under gated_by
+electrical   13,723 slew violations at SS, worst 2.15 ns
+slack        setup -824 ps SS (bank 0 to lane 4), output setup -857 ps
+             (scan_out[14]), hold -158 ps SS, -128 ps FF, removal -252 ps
+             in capture mode (rst_core_n to the reset synchronizer)
+============ ======================================================================
 
 Not run: the ECO round (its first run was stopped when memory ran out beside
 the sign-off run), drc, flat timing, the top clock report, the top's scan

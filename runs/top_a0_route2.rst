@@ -142,6 +142,8 @@ electrical   13,723 slew violations at SS, worst 2.15 ns
 slack        setup -824 ps SS (bank 0 to lane 4), output setup -857 ps
              (scan_out[14]), hold -158 ps SS, -128 ps FF, removal -252 ps
              in capture mode (rst_core_n to the reset synchronizer)
+ir           VDD 2.69% (18.8 mV inside bank 4), VSS 2.64% (inside bank 3),
+             against 2%, at 67 minutes
 ============ ======================================================================
 
 Not run: the ECO round (its first run was stopped when memory ran out beside

@@ -60,7 +60,7 @@ read cluster (runs/top_a0_place5.rst).
 | keep-out 30 x 30 um, no cells, no routing below M5 | placement blockage and M1 to M4 obstructions | `scripts/check_top_floorplan.tcl` |
 | partitions on M1 to M6, top on M1 to M7 | bank routed on M2 to M6; top routed on M2 to M7, no router violation | bank sign-off; top pass 4 |
 | SLVT at most 25% of cells | bank 0% (RVT and LVT only); top RVT and LVT only | `make check-final-bank`; top pass 4 |
-| static IR drop at most 3% per rail (bank 1%, top 2%) | bank 0.33% at 5 mW per SRAM; top see its sign-off run | bank sign-off |
+| static IR drop at most 3% per rail (bank 1%, top 2%) | bank 0.33% at 5 mW per SRAM; top 2.69% VDD and 2.64% VSS flat, worst inside the middle banks (not met) | bank sign-off; top pass 4 sign-off |
 | planned cells: 38,000 per bank, 36,000 at top (at most 1.5 times) | bank 7,382 logic cells; top 68,450 with the reworked cluster (over 54,000) | bank sign-off; top placement 5 |
 | about 170,000 placed cells | 193,000: 8 x 11,750 in the routed banks and 99,043 in the routed top (without taps and fill) | bank sign-off; top pass 4 |
 | B0 patch at most 400 top cells | about 220 gates changed by hand estimate, no flop | cluster rework |

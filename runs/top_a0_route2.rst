@@ -144,7 +144,14 @@ slack        setup -824 ps SS (bank 0 to lane 4), output setup -857 ps
              in capture mode (rst_core_n to the reset synchronizer)
 ir           VDD 2.69% (18.8 mV inside bank 4), VSS 2.64% (inside bank 3),
              against 2%, at 67 minutes
+sdc          pass
+constrained  pass
+exceptions   pass
+clocks       port skew 222 ps at SS against 55.6 ps (2,357 of 4,241 port
+             registers over)
 ============ ======================================================================
+
+Routing, lvs, levels and goals had not finished when this record was written.
 
 Not run: the ECO round (its first run was stopped when memory ran out beside
 the sign-off run), drc, flat timing, the top clock report, the top's scan

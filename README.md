@@ -23,8 +23,10 @@ misses timing: setup by 858 ps at SS and hold by 158 ps on the final
 parasitics, with 13,723 slew violations, because repair after global route
 was skipped. Its first sign-off run (every check but drc) passes lock,
 design, bench, coverage, mutants, gatesim, placement, macros, grid, antenna,
-power, parasitics and corners; the misses stand in `signoff/pending` with
-their figures. That route used the netlist from before the read cluster's
+power, parasitics, corners, sdc, constrained and exceptions; the misses
+(timing, slew, port skew, IR drop, cell count, and the netlist checks that
+the scan stitch and the reset synchronizer still trip) stand in
+`signoff/pending` with their figures. That route used the netlist from before the read cluster's
 rework, which is in the RTL now and was placed once
 (runs/top_a0_place5.rst).
 

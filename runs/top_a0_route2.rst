@@ -151,7 +151,10 @@ clocks       port skew 222 ps at SS against 55.6 ps (2,357 of 4,241 port
              registers over)
 ============ ======================================================================
 
-Routing, lvs, levels and goals had not finished when this record was written.
+lvs traced the metal to the database but found 11,914 n-wells that reach no
+tap: with gaps over 2 um left open, an isolated cell's well is cut off from
+the row's taps, so the fill must run from every cell to its taps. Routing,
+levels and goals had not finished when this record was written.
 
 Not run: the ECO round (its first run was stopped when memory ran out beside
 the sign-off run), drc, flat timing, the top clock report, the top's scan

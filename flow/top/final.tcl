@@ -43,7 +43,8 @@ puts "nets renamed apart from instances: $renamed"
 # its own, because a filler takes the implant of the gap that it fills. The top's cells cover a fortieth of
 # its core, and filling the 10 um bins around every cell took 8.5 million fillers, a 2.2 GB database that
 # the sign-off run could not hold in memory. Only gaps of up to 2 um between cells of one row are filled;
-# longer gaps are covered by temporary blockages and stay open, wider than any implant or well spacing.
+# longer gaps are covered by temporary blockages and stay open. Sign-off's well check then found 11,914
+# n-wells that reach no tap, so the fill has to reach from each cell to its row's taps.
 set longest_gap [ord::microns_to_dbu 2.0]
 set core [$block getCoreArea]
 array unset row_cells

@@ -5,8 +5,9 @@ module capbuf_lane_link (
   output logic [255:0] chain_out
 );
 
+  // Each link drives the wire to the next bank, about 140 um, which took 200 ps through an OR2x2.
   for (genvar i = 0; i < 256; i++) begin : gen_bit
-    OR2x2_ASAP7_75t_R u_cell (
+    OR2x6_ASAP7_75t_R u_cell (
       .A (chain_in[i]),
       .B (bank_in[i]),
       .Y (chain_out[i])

@@ -324,11 +324,14 @@ proc connect_scan_output {chain net from} {
   set location [clamp_to_core [term_centre $port]]
   set buffer_net [add_buffer scan_out_$chain $location [drive $chain $net $from $location]]
   incr ::added_buffers
-  if {$driver ne "NULL"} {
-    lappend ::released [$port_net getName]
-  }
   $port disconnect
   $port connect $buffer_net
+  # Synthesis can name a shared constant after the port that it tied. Left with that name, the net would
+  # read as the port in the written netlist, driven twice, so it is renamed.
+  if {$driver ne "NULL"} {
+    $port_net rename scan_out_${chain}_constant
+    lappend ::released [$port_net getName]
+  }
 }
 
 # Disconnects a pin and remembers the net, so that a constant left without loads can go.

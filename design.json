@@ -15,6 +15,7 @@
     "rtl/capbuf_read_cluster.sv",
     "rtl/capbuf_lane_link.sv",
     "rtl/capbuf_lane_combiner.sv",
+    "rtl/capbuf_scan_gate.sv",
     "rtl/capbuf_ahb_slave.sv",
     "rtl/capbuf_control.sv",
     "rtl/capbuf.sv"

@@ -494,17 +494,27 @@ module capbuf #(
   assign rdreq7_ready = request_ready[7] & rst_core_n;
 
   // BANKS
+  logic [BANKS-1:0][7:0] bank_scan_in;
+
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank
     (* keep *)
     always_ff @(posedge clk_core)
       bank_rst_n[b] <= !rst_bank_stage;
+
+    // The stitch feeds each gate from the top's chains. In functional mode the bank's scan inputs stay
+    // low, as written here, and the scan wires between banks stay quiet.
+    capbuf_scan_gate u_scan_gate (
+      .scan_en      (scan_en),
+      .chain_in     (8'd0),
+      .bank_scan_in (bank_scan_in[b])
+    );
 
     capbuf_bank u_bank (
       .clk_core   (clk_core),
       .rst_core_n (bank_rst_n[b]),
       .scan_en    (scan_en),
       .test_mode  (test_mode),
-      .scan_in    (8'd0),
+      .scan_in    (bank_scan_in[b]),
       .scan_out   (),
       .wr0_valid  (bank_write_valid[0][b]),
       .wr0_row    (bank_write_row[0][b]),

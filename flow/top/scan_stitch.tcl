@@ -372,9 +372,15 @@ foreach members $chains {
     # Consecutive chains of one bank are joined pin to pin at the bank's edge.
     lassign $object inst bank_chain_list
     foreach bank_chain $bank_chain_list {
+      # Each bank scan input is driven by an AND with scan_en, whose other input joins the chain.
       set bank_input [$inst findITerm "scan_in\[$bank_chain\]"]
-      release $bank_input
-      $bank_input connect [drive $chain $previous $previous_location [term_centre $bank_input]]
+      set gate [[[$bank_input getNet] getFirstOutput] getInst]
+      if {![string match AND2* [[$gate getMaster] getName]]} {
+        error "[$inst getName]/scan_in\[$bank_chain\] is driven by [$gate getName], not by its scan gate"
+      }
+      set gate_input [$gate findITerm B]
+      release $gate_input
+      $gate_input connect [drive $chain $previous $previous_location [term_centre $gate_input]]
       set bank_output [$inst findITerm "scan_out\[$bank_chain\]"]
       set previous [odb::dbNet_create $block "scan_${chain}_bank_$bank_chain"]
       $bank_output connect $previous

@@ -369,9 +369,12 @@ the two levels add, we give the bank 1% and the top 2%, at 5 mW per SRAM.
 
 The requirements give no feed pitch, so we model the chip's grid as M9 straps
 40 um apart for each rail, VDD and VSS alternating every 20 um, that land on
-the top's M8 straps (1.6 um wide, 21.6 um apart for the pair). Each crossing
-is a feed point (672 for VDD and 651 for VSS); ``scripts/power_sources.tcl`` writes them
-into the sign-off configuration.
+the top's M8 straps (2 um wide, the layer's widest, 10.8 um apart for the
+pair). Each crossing is a feed point (1,312 for VDD and 1,302 for VSS), and
+``scripts/power_sources.tcl`` writes them into the sign-off configuration.
+With the M8 pair every 21.6 um and 1.6 um wide, the fourth pass dropped
+2.7% inside the middle banks, whose current reaches them through the top's
+M8 and M7.
 
 Timing
 ------

@@ -38,43 +38,36 @@ foreach net [$block getNets] {
 }
 puts "nets renamed apart from instances: $renamed"
 
-# FILL
-# Plain fillers only, since the decaps carry M1 shapes and fill goes in after routing. Each flavour needs
-# its own, because a filler takes the implant of the gap that it fills. The top's cells cover a fortieth of
-# its core, and filling the 10 um bins around every cell took 8.5 million fillers, a 2.2 GB database that
-# the sign-off run could not hold in memory. Only gaps of up to 2 um between cells of one row are filled;
-# longer gaps are covered by temporary blockages and stay open. Sign-off's well check then found 11,914
-# n-wells that reach no tap, so the fill has to reach from each cell to its row's taps.
-set longest_gap [ord::microns_to_dbu 2.0]
-set core [$block getCoreArea]
-array unset row_cells
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} continue
-  set box [$inst getBBox]
-  lappend row_cells([$box yMin]) [list [$box xMin] [$box xMax]]
-}
-set blockages {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set y1 [$box yMin]
-  set y2 [$box yMax]
-  set spans {}
-  if {[info exists row_cells($y1)]} { set spans [lsort -integer -index 0 $row_cells($y1)] }
-  set edge [$box xMin]
-  foreach span [concat $spans [list [list [$box xMax] [$box xMax]]]] {
-    lassign $span left right
-    if {$left - $edge > $longest_gap} {
-      lappend blockages [odb::dbBlockage_create $block $edge $y1 $left $y2]
-    }
-    set edge [expr {max($edge, $right)}]
+# A net named like a port bit but not on that port (a constant that synthesis named after a tied scan
+# output) would read as the port in the written netlist.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  set port [$block findBTerm $name]
+  if {$port ne "NULL" && [$port getNet] ne $net} {
+    $net rename [regsub -all {[][]} $name _]internal
+    incr renamed
   }
 }
-puts "fill: [llength $blockages] gaps longer than 2 um left open"
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-foreach blockage $blockages {
-  odb::dbBlockage_destroy $blockage
+puts "nets renamed apart from ports: $renamed"
+
+# FILL
+# Every free site of every row is filled, so each row's well runs unbroken from tap to tap. The decaps take
+# most of it: they are 22 sites wide, their M1 stays inside the cell, where no top route runs (the top routes
+# from M2 up), and a full fill of plain fillers took 8.5 million cells, more than the sign-off run could hold.
+# Each flavour has its own set, because a filler takes the implant of the gap that it fills.
+set fillers {}
+foreach vt {R L} {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${size}_ASAP7_75t_$vt
+  }
 }
+filler_placement $fillers
+set fill_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} { incr fill_count }
+}
+puts "fill cells: $fill_count"
 
 # The spare gates are dont_touch, which global_connect skips, so they take their supply pins here.
 set spares {}
@@ -112,11 +105,13 @@ foreach corner {SS FF} {
   read_spef -corner $corner $build/$target.spef
 }
 
-# TIMING BY MODE
-# Setup at SS and hold at FF, each mode with its own constraints as sign-off reads them.
+# TIMING
+# Setup at SS and hold at SS and FF in the functional mode. read_sdc adds to the constraints already read, so
+# a later mode would keep the first one's exceptions (the shift mode read -2,028 ps here on the functional
+# reset bound); the scan modes are timed by sign-off, one session each.
 set ::clock_tree_built 1
 set summary [open $build/reports/${target}_summary.txt w]
-foreach mode {func shift capture} {
+foreach mode {func} {
   read_sdc constraints/capbuf/$mode.sdc
   set_propagated_clock [all_clocks]
   set setup [sta::worst_slack_scene [sta::find_scene SS] max]

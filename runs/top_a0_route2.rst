@@ -159,3 +159,52 @@ levels and goals had not finished when this record was written.
 Not run: the ECO round (its first run was stopped when memory ran out beside
 the sign-off run), drc, flat timing, the top clock report, the top's scan
 shift simulation and IR split.
+
+Refill, netlist fixes and the own checks
+----------------------------------------
+
+The routed database of this pass was filled again by the final stage as it
+now stands: every free site of every row takes a decap or a filler, the
+decaps (up to 22 sites) taking most of it. That placed 1,475,268 cells in
+6.5 minutes with a peak of 7.2 GB, against 8.5 million plain fillers for the
+earlier bin fill. The same stage renamed one net: synthesis had named a
+shared constant net ``scan_out[0]`` after the scan output that it tied, and
+the stitch left that constant on the reset synchronizer's first stage and a
+tie cell. The written netlist read the name as the port, so the port had two
+drivers and ``u_reset_sync.first_stage`` took the chain's output as its data,
+which is what structure and equivalence had reported.
+
+Sign-off on the refilled database (``--only structure,lvs``, with the AHB
+inputs that the interface ignores listed under ``[[allow]]``):
+
+========= =================================================================
+Check     Result
+========= =================================================================
+structure pass (8 unread inputs listed, no net with two drivers)
+lvs       pass, 18 minutes; no n-well without a tap
+========= =================================================================
+
+The equivalence checks were not run again, because the 64 bank scan inputs
+still differ on this netlist. The RTL now puts an AND with ``scan_en`` in
+front of each of them, which the stitch feeds from the chain, so that they
+hold 0 in the functional mode as in the RTL; that takes effect at the next
+routed pass. This pass's synthesized netlist was overwritten by a later run,
+so its equivalence can only be repeated after synthesizing its RTL again.
+
+The project's own checks on this pass's final netlists and parasitics:
+
+======================= ===========================================================
+Check                   Result
+======================= ===========================================================
+flat timing (9 runs)    fail: functional setup -1,029 ps SS, -853 ps TT, -711 ps FF
+                        (allocator to bank 7's read row); hold -126 to -170 ps in
+                        every mode (bank reset and scan inputs); inside the banks
+                        setup +227 ps and hold +33.6 ps at SS
+top clock report        fail: clk_core port registers over 388 ps at SS (2,656 of
+                        4,237 beyond 30 ps of the mean); bank clock pins within
+                        65 ps; 518 tree pins over the 80 ps slew limit at SS
+                        (worst 321 ps), 112 at FF
+scan shift, top         pass: 17 chains, 32,676 scan flops; the 16 spare flops are
+                        left off the chains and counted apart; the copy with two
+                        scan inputs swapped fails 2 chains, as it must
+======================= ===========================================================

@@ -44,9 +44,12 @@ fi
 cut -d' ' -f2 "$work/chains.txt" > "$work/lengths.txt"
 
 # Every scan flop must be on a chain: the lengths add up to the scan flops of the netlists, a block's
-# counted once for each of its instances.
+# counted once for each of its instances. The top's spare flops for the ECO (spare_*) join a chain only
+# when the ECO uses them, so they are counted apart.
 on_chains=$(awk '{ total += $1 } END { print total }' "$work/lengths.txt")
-in_netlists=$(grep -c '^ *SDFH' "${netlists[0]}" || true)
+in_netlists=$(grep '^ *SDFH' "${netlists[0]}" | grep -vc '^ *SDFH[^ ]* spare_' || true)
+spares=$(grep -c '^ *SDFH[^ ]* spare_' "${netlists[0]}" || true)
+echo "spare scan flops left off the chains: $spares"
 if [ "$level" = top ]; then
     banks=$(grep -c '^ *capbuf_bank ' "${netlists[0]}" || true)
     in_netlists=$((in_netlists + banks * $(grep -c '^ *SDFH' "${netlists[1]}")))

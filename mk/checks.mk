@@ -88,3 +88,13 @@ endef
 
 $(eval $(call final_layout,check-final-bank,bank,build/bank/6_final.odb,slvt,SLVT share))
 $(eval $(call final_layout,check-final-top,top,build/top/final.odb,keepout,keep-out))
+
+# IR SPLIT
+# Each level's static drop from its own sign-off run against its share of the budget, then a bank report
+# over its share, which must fail.
+.PHONY: ir-split
+ir-split:
+	python3 scripts/ir_split.py
+	@if python3 scripts/ir_split.py --bank tests/cases/ir_split_bad/capbuf_bank.json --top tests/cases/ir_split_bad/capbuf.json; then \
+	  echo "IR SPLIT FAIL: the bank report over its share was not caught"; exit 1; fi
+	@echo "bad report caught"

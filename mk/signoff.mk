@@ -23,6 +23,7 @@ signoff:
 	$(call signoff_step,flat_timing_bank,$(MAKE) flat-timing-bank)
 	$(call signoff_step,flat_timing,$(MAKE) flat-timing)
 	$(call signoff_step,top_clock_report,$(MAKE) top-clock-report)
+	$(call signoff_step,ir_split,$(MAKE) ir-split)
 	$(call signoff_step,final_layout_bank,$(MAKE) check-final-bank)
 	$(call signoff_step,final_layout_top,$(MAKE) check-final-top)
 	@if [ -s $(SIGNOFF_OUT)/failed ]; then echo "signoff: failed steps: $$(tr '\n' ' ' < $(SIGNOFF_OUT)/failed)"; exit 1; fi

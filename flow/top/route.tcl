@@ -89,6 +89,18 @@ if {$start eq "global"} {
   estimate_parasitics -global_routing
   puts "global route: [slack_by_corner]"
 
+  # A trial may stop here (TOP_ROUTE_STOP=groute) to judge the tree and the placement on global-route
+  # parasitics before repair and detailed routing.
+  if {[info exists ::env(TOP_ROUTE_STOP)] && $::env(TOP_ROUTE_STOP) eq "groute"} {
+    # The estimated parasitics go out as SPEF, so that the top clock report can read the tree on them.
+    write_spef $build/route_groute.spef
+    report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
+      > $build/reports/route_groute_setup.rpt
+    report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
+      > $build/reports/route_groute_hold.rpt
+    exit
+  }
+
   # On global-route parasitics repair_design had not finished its first pass over 114,418 nets after
   # 15 minutes, so it runs only when TOP_GROUTE_REPAIR_DESIGN is set; the tree stage has repaired slew.
   if {[info exists ::env(TOP_GROUTE_REPAIR_DESIGN)] && $::env(TOP_GROUTE_REPAIR_DESIGN)} {

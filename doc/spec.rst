@@ -79,6 +79,30 @@ decision at t + 1 also feeds the allocator's write schedule, which is
 relayed once more so that at grant edge G the allocator blocks the target of
 the beat sampled at G - 3, whose SRAM edge G + 2 is the read's.
 
+Slot match
+~~~~~~~~~~
+
+The beat sampled at t is matched against the slots, written or dropped, and
+counted in the one cycle before t + 1, because the write schedule and the
+judgement count N(G) both rest on that edge. That cycle holds the 64-bit start
+compare of every armed slot, the OR of the starts over the slots of a stream
+and the count gate of every slot, so the scoreboard keeps all else out of it.
+
+* The match registers of a stream (timestamp, tag and valid) are held four
+  times in the read cluster, one copy beside each group of four slots, and
+  each slot selects its stream's beat with four copies of its stream flag.
+* The tag, state and stream terms of a start are formed beside the compare,
+  which then passes one gate into the OR.
+* The count decision is the enable of the slot's count gate, not a select in
+  front of the count registers, and the counted values are formed before it
+  arrives.
+* Each slot counts its own bank, which equals the stream's write bank while
+  the slot counts, and registers the bound of its judgement view with the
+  count. The decode of queued windows thus starts from registers and never
+  waits for the write position. The bound and the base bank are held once for
+  readers 0 to 3 and once for readers 4 to 7.
+* The allocator reads the write schedule from a write register of its own.
+
 Read path
 ~~~~~~~~~
 
@@ -132,11 +156,13 @@ pipelined. It is shortened by structure:
   the write schedule and the registered credit input will hold at the grant
   edge. The grant only selects between the two.
 * The first beat of a window is checked in the decode stage against per-slot
-  bounds, by a carry-save compare of the offset plus the base bank with the
-  bound. A window that has waited in the queue for a cycle is decoded a cycle
-  ahead into registers of its own, from the view that the scoreboard forms
-  for the coming edge. Only a window accepted at the last edge is decoded in
-  the cycle, through the lookup that the window in service uses otherwise.
+  bounds. The row offset is compared with the bound's row for both values of
+  the carry out of the base bank plus the bank offset, and the carry selects
+  at the end. A window that has waited in the queue for a cycle is decoded a
+  cycle ahead into registers of its own, from the view that the scoreboard
+  forms for the coming edge. Only a window accepted at the last edge is
+  decoded in the cycle, through the lookup that the window in service uses
+  otherwise.
 * What remains in the loop is the 8-way round robin, the OR of the 16 grants
   of a reader and a 2:1 select into each register.
 
@@ -240,7 +266,8 @@ pins, so capture is a stuck-at capture.
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``capbuf_clock_gate``, with
 ``scan_en`` on the test enable. We gate the data of the lane registers per
 lane, the write data per stream, the slot registers and the sequencer
-queues. Valid and state flops are never gated. Every gate's enable includes
+queues. A slot's count registers are gated by the count decision itself.
+Valid and state flops are never gated. Every gate's enable includes
 the synchronous reset, and a lane register's gate opens in the cycle it loads
 a beat and in the cycle after, so that the register returns to zero before
 the OR.

@@ -11,7 +11,29 @@
    localparam logic [9:0] INDEX_ID = 10'h000;
 --- a/rtl/capbuf_scoreboard.sv
 +++ b/rtl/capbuf_scoreboard.sv
-@@ -417,9 +417,11 @@
+@@ -461,14 +461,19 @@
+     // merging the copies.
+     logic [8:0] bound_row_next;
+     logic [2:0] bound_bank_next;
++    logic       complete_after;         // complete after the edge, when the count gate opens
++
++    assign complete_after = state_next == COMPLETE;
+ 
+     always_comb begin
+       if (saturated_next) begin
+         bound_row_next = '1;
+-      end else begin
++      end else if (complete_after) begin
+         bound_row_next = {count_row_next[9], count_row_next[7:0] & {8{count_row_next[8]}}};
++      end else begin
++        bound_row_next = count_row_next[8:0];
+       end
+-      if (count_row_next[9] || count_row_next[8]) begin
++      if (complete_after && (count_row_next[9] || count_row_next[8])) begin
+         bound_bank_next = count_last ? 3'd0 : count_bank_q + 3'd1;
+       end else begin
+         bound_bank_next = '0;
+@@ -536,9 +541,11 @@
    // a sequencer can register its own lookups of the view a cycle ahead.
    //
    // A sequencer compares the position of its beat counted from the base row,
@@ -23,27 +45,12 @@
 +  // ones once the count saturates, and below it the beat is lost. Otherwise
 +  // it is the first row that the writer has not passed, and below it the
 +  // beat is committed.
-   for (genvar k = 0; k < 16; k++) begin : g_judge
-     logic       complete_next;
-     logic [8:0] row_next;
-@@ -447,10 +449,12 @@
-         complete_next = state[k] == COMPLETE;
-         if (saturated[k]) begin
-           row_next = '1;
--        end else begin
-+        end else if (state[k] == COMPLETE) begin
-           row_next = {count_row[k][9], count_row[k][7:0] & {8{count_row[k][8]}}};
-+        end else begin
-+          row_next = count_row[k][8:0];
-         end
--        if (count_row[k][9] || count_row[k][8]) begin
-+        if (state[k] == COMPLETE && (count_row[k][9] || count_row[k][8])) begin
-           bank_next = position_bank[slot_stream[k]];
-         end else begin
-           bank_next = '0;
+   //
+   // The bound comes from the slot's own count bank, which equals the stream's
+   // write bank while the slot counts, so that no lookup waits for the write
 --- a/rtl/capbuf_sequencer.sv
 +++ b/rtl/capbuf_sequencer.sv
-@@ -436,7 +436,7 @@
+@@ -457,7 +457,7 @@
      assign entry_stream[i] = stream_q;
      assign blocked = stream_q ? written_one[bank_q] : written_zero[bank_q];
  
@@ -52,7 +59,7 @@
  
      // A command pulse now acts after the selection but before the first grant.
      assign entry_doomed[i] = entry_error[i] || entry_lost[i] || entry_hit[i] || (complete_q && beyond_q);
-@@ -491,7 +491,7 @@
+@@ -510,7 +510,7 @@
  
    assign newest_complete = view_complete;
    assign newest_hit = |(command_select & newest_check_select);
@@ -61,7 +68,7 @@
    assign newest_doomed = newest_error || newest_lost || newest_hit || (newest_complete && newest_beyond);
    assign newest_blocked = newest_stream ? written_one[newest_first_bank] : written_zero[newest_first_bank];
    assign newest_asks = !newest_doomed && !newest_blocked;
-@@ -645,8 +645,8 @@
+@@ -664,8 +664,8 @@
    assign beyond_next = first_beat_below(row_base, {next_carry, next_bank}, window_bound);
    assign lost_now = window_doomed || window_hit || (window_complete && beyond_now);
    assign lost_next = window_doomed || window_hit || (window_complete && beyond_next);

@@ -178,9 +178,9 @@ module capbuf #(
   logic [1:0][127:0]             obs_fb;
   logic [1:0][63:0]              obs_ts;
   logic [1:0][7:0]               obs_tag;
-  logic [1:0]                    beat_valid;
-  logic [1:0][7:0]               beat_tag;
-  logic [1:0][63:0]              beat_ts;
+  logic [3:0][1:0]               beat_valid;          // [copy][stream], a copy for each group of four slots
+  logic [3:0][1:0][7:0]          beat_tag;
+  logic [3:0][1:0][63:0]         beat_ts;
   logic [1:0][127:0]             data_ref;
   logic [1:0][127:0]             data_fb;
   logic [1:0]                    write_valid;
@@ -307,6 +307,9 @@ module capbuf #(
   assign obs_tag = {obs1_tag, obs0_tag};
 
   for (genvar s = 0; s < 2; s++) begin : gen_stream
+    logic [3:0]            match_valid;
+    logic [3:0][63:0]      match_ts;
+    logic [3:0][7:0]       match_tag;
     logic [WEST_BANKS-1:0] west_select;
     logic [EAST_BANKS-1:0] east_select;
     logic [WEST_BANKS-1:0] west_stage_select;
@@ -335,12 +338,18 @@ module capbuf #(
       .obs_fb     (obs_fb[s]),
       .obs_ts     (obs_ts[s]),
       .obs_tag    (obs_tag[s]),
-      .beat_valid (beat_valid[s]),
-      .beat_ts    (beat_ts[s]),
-      .beat_tag   (beat_tag[s]),
+      .beat_valid (match_valid),
+      .beat_ts    (match_ts),
+      .beat_tag   (match_tag),
       .data_ref   (data_ref[s]),
       .data_fb    (data_fb[s])
     );
+
+    for (genvar c = 0; c < 4; c++) begin : gen_match_copy
+      assign beat_valid[c][s] = match_valid[c];
+      assign beat_ts[c][s] = match_ts[c];
+      assign beat_tag[c][s] = match_tag[c];
+    end
 
     for (genvar b = 0; b < WEST_BANKS; b++) begin : gen_west_select
       assign west_select[b] = write_valid[s] && write_bank[s] == 3'(b);

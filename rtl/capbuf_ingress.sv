@@ -11,10 +11,10 @@ module capbuf_ingress (
   input  logic [63:0]  obs_ts,
   input  logic [7:0]   obs_tag,
 
-  // BEAT AT EDGE T
-  output logic         beat_valid,
-  output logic [63:0]  beat_ts,
-  output logic [7:0]   beat_tag,
+  // BEAT AT EDGE T, ONE COPY FOR EACH GROUP OF FOUR SLOTS
+  output logic [3:0]        beat_valid,
+  output logic [3:0][63:0]  beat_ts,
+  output logic [3:0][7:0]   beat_tag,
 
   // SAMPLES AT EDGE T+1
   output logic [127:0] data_ref,
@@ -39,13 +39,16 @@ module capbuf_ingress (
 
   // INPUT REGISTER
   // The valid, timestamp and tag feed the slot match in the read cluster, and the samples stay at the pins,
-  // so each side has its own gate and its own copy of the valid. Keep stops synthesis from merging the
-  // copies, which put the cluster's valid through an inverter at the west edge.
+  // so each side has its own gate and its own copy of the valid. The match takes four copies, each placed
+  // with the four slots that it feeds, so that the timestamp reaches its compares without a buffer tree.
+  // Every copy is kept: with only some of them kept, synthesis folds the others into them, and the
+  // cluster's valid then came from the west edge.
+  (* keep *)
   always_ff @(posedge clk_core) begin
     if (rst)
-      beat_valid <= 1'b0;
+      beat_valid <= '0;
     else
-      beat_valid <= obs_valid;
+      beat_valid <= {4{obs_valid}};
   end
 
   (* keep *)
@@ -75,9 +78,10 @@ module capbuf_ingress (
     .gated_clk   (match_clock)
   );
 
+  (* keep *)
   always_ff @(posedge match_clock) begin
-    beat_ts <= obs_ts;
-    beat_tag <= obs_tag;
+    beat_ts <= {4{obs_ts}};
+    beat_tag <= {4{obs_tag}};
   end
 
   // DATA REGISTER

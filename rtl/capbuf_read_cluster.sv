@@ -6,10 +6,10 @@ module capbuf_read_cluster #(
   input  logic                          rst_in,
   input  logic                          scan_en,
 
-  // STREAM BEATS
-  input  logic [1:0]                    beat_valid,
-  input  logic [1:0][7:0]               beat_tag,
-  input  logic [1:0][63:0]              beat_ts,
+  // STREAM BEATS, ONE COPY FOR EACH GROUP OF FOUR SLOTS
+  input  logic [3:0][1:0]               beat_valid,       // [copy][stream]
+  input  logic [3:0][1:0][7:0]          beat_tag,
+  input  logic [3:0][1:0][63:0]         beat_ts,
 
   // WRITE DECISION
   output logic [1:0]                    write_valid,
@@ -63,7 +63,7 @@ module capbuf_read_cluster #(
   logic [15:0]            slot_idle;
   logic [15:0]            slot_stream;
   logic [15:0][10:0]      slot_last_offset;
-  logic [15:0][2:0]       slot_base_bank;
+  logic [1:0][15:0][2:0]  slot_base_bank;           // one copy for readers 0 to 3 and one for 4 to 7
   logic [15:0][7:0]       slot_base_row;
   logic [15:0]            slot_stream_newest;
   logic [15:0][2:0]       slot_base_bank_newest;
@@ -71,8 +71,10 @@ module capbuf_read_cluster #(
   logic [15:0][8:0]       judge_row;
   logic [15:0][2:0]       judge_bank;
   logic [15:0]            judge_complete_next;
-  logic [15:0][8:0]       judge_row_next;
-  logic [15:0][2:0]       judge_bank_next;
+  logic [1:0][15:0][8:0]  judge_row_next;           // one copy for readers 0 to 3 and one for 4 to 7
+  logic [1:0][15:0][2:0]  judge_bank_next;
+  logic [1:0]             schedule_valid;
+  logic [1:0][2:0]        schedule_bank;
   logic [BANKS-1:0][1:0]  written_target;
   logic [7:0][1:0]        ask_stream;
   logic [7:0][BANKS-1:0]  ask_bank;
@@ -92,6 +94,8 @@ module capbuf_read_cluster #(
     .write_valid      (write_valid),
     .write_bank       (write_bank),
     .write_row        (write_row),
+    .schedule_valid   (schedule_valid),
+    .schedule_bank    (schedule_bank),
     .command_valid    (command_valid),
     .command_op       (command_op),
     .command_stream   (command_stream),
@@ -138,7 +142,7 @@ module capbuf_read_cluster #(
       .slot_idle        (slot_idle),
       .slot_stream      (slot_stream),
       .slot_last_offset (slot_last_offset),
-      .slot_base_bank   (slot_base_bank),
+      .slot_base_bank   (slot_base_bank[r / 4]),
       .slot_base_row    (slot_base_row),
       .slot_stream_newest (slot_stream_newest),
       .slot_base_bank_newest (slot_base_bank_newest),
@@ -146,8 +150,8 @@ module capbuf_read_cluster #(
       .judge_row        (judge_row),
       .judge_bank       (judge_bank),
       .judge_complete_next (judge_complete_next),
-      .judge_row_next   (judge_row_next),
-      .judge_bank_next  (judge_bank_next),
+      .judge_row_next   (judge_row_next[r / 4]),
+      .judge_bank_next  (judge_bank_next[r / 4]),
       .written_target   (written_target),
       .ask_stream       (ask_stream[r]),
       .ask_bank         (ask_bank[r]),
@@ -166,8 +170,8 @@ module capbuf_read_cluster #(
   ) u_allocator (
     .clk_core       (clk_core),
     .rst_in          (rst_cluster),
-    .write_valid    (write_valid),
-    .write_bank     (write_bank),
+    .write_valid    (schedule_valid),
+    .write_bank     (schedule_bank),
     .written_target (written_target),
     .ask_stream     (ask_stream),
     .ask_bank       (ask_bank),

@@ -6,15 +6,17 @@ module capbuf_scoreboard #(
   input  logic                    rst_in,
   input  logic                    scan_en,
 
-  // STREAM BEATS
-  input  logic [1:0]              beat_valid,
-  input  logic [1:0][7:0]         beat_tag,
-  input  logic [1:0][63:0]        beat_ts,
+  // STREAM BEATS, ONE COPY FOR EACH GROUP OF FOUR SLOTS
+  input  logic [3:0][1:0]         beat_valid,         // [copy][stream]
+  input  logic [3:0][1:0][7:0]    beat_tag,
+  input  logic [3:0][1:0][63:0]   beat_ts,
 
   // WRITE DECISION
   output logic [1:0]              write_valid,
   output logic [1:0][2:0]         write_bank,
   output logic [1:0][7:0]         write_row,
+  output logic [1:0]              schedule_valid,     // copies for the allocator's write schedule
+  output logic [1:0][2:0]         schedule_bank,
 
   // SLOT COMMANDS
   input  logic                    command_valid,
@@ -34,7 +36,7 @@ module capbuf_scoreboard #(
   output logic [15:0]             slot_idle,
   output logic [15:0]             slot_stream,
   output logic [15:0][10:0]       slot_last_offset,   // length minus one
-  output logic [15:0][2:0]        slot_base_bank,
+  output logic [1:0][15:0][2:0]   slot_base_bank,     // one copy for readers 0 to 3 and one for 4 to 7
   output logic [15:0][7:0]        slot_base_row,
   output logic [15:0]             slot_stream_newest,   // copies for the lookup of a window just accepted
   output logic [15:0][2:0]        slot_base_bank_newest,
@@ -42,8 +44,8 @@ module capbuf_scoreboard #(
   output logic [15:0][8:0]        judge_row,
   output logic [15:0][2:0]        judge_bank,
   output logic [15:0]             judge_complete_next,  // the same view one edge ahead
-  output logic [15:0][8:0]        judge_row_next,
-  output logic [15:0][2:0]        judge_bank_next
+  output logic [1:0][15:0][8:0]   judge_row_next,       // one copy for readers 0 to 3 and one for 4 to 7
+  output logic [1:0][15:0][2:0]   judge_bank_next
 );
 
   // RESET COPY
@@ -145,33 +147,43 @@ module capbuf_scoreboard #(
 
   // SLOT REGISTERS
   logic [15:0][1:0]  state;
+  logic [15:0]       view_complete;
+  logic [15:0]       stream;
   logic [15:0]       started;           // has started once since reset
+  logic [15:0][2:0]  base_bank;
   logic [15:0][63:0] first_ts;
   logic [15:0][12:0] count;
   logic [15:0][9:0]  count_row;         // beats counted at the last bank, i.e. rows passed from the base row
+  logic [15:0][2:0]  count_bank;        // bank after the last counted beat, the stream's write bank while active
+  logic [15:0][8:0]  bound_row;         // the view's bound for the count, registered with it
+  logic [15:0][2:0]  bound_bank;
 
   // WRITE POSITIONS
   logic [1:0][2:0]   position_bank;
   logic [1:0][7:0]   position_row;
-  logic [1:0]        position_last;
 
   // SLOT MATCH
   // A beat is counted by every active slot of its stream once the stream writes it. The
   // terms that come from registers are formed per slot, so that only the start of some slot
-  // on the stream remains behind the timestamp compare.
+  // on the stream remains behind the timestamp compare. Every other term of a start is
+  // formed beside the compare, which then passes one gate into the OR over the slots. Those
+  // terms are kept as wires for each stream, so that synthesis builds that OR from them
+  // rather than from each slot's own start, whose loads would slow it.
   logic [15:0]       arm;
   logic [15:0]       clear;
+  logic [15:0]       candidate;         // armed, and its stream has a beat with its tag
+  (* keep *) logic [15:0] candidate_zero;   // a candidate on stream 0
+  (* keep *) logic [15:0] candidate_one;    // a candidate on stream 1
+  logic [15:0]       reached;           // the beat's timestamp is at or after the slot's start
   logic [15:0]       start;
   logic [15:0]       counting;
-  logic [15:0]       saturated;
   logic [15:0]       reach_length;
-  logic [15:0]       active_beat;       // capturing or complete, and its stream has a beat
+  logic [15:0]       active_beat;       // capturing or complete, not saturated, and its stream has a beat
   (* keep *) logic [15:0] count_sure;   // active, and some slot of its stream is capturing
   (* keep *) logic [15:0] count_zero;   // active on stream 0, and no slot of it is capturing
   (* keep *) logic [15:0] count_one;
   logic [1:0]        capturing;
   logic [1:0]        starting;
-  (* keep *) logic [7:0]  starting_group;       // [4s + g]: starts among slots 4g to 4g + 3, kept as a two-level tree
   logic [1:0]        written;
 
   always_comb begin
@@ -181,25 +193,24 @@ module capbuf_scoreboard #(
     end
 
     for (int s = 0; s < 2; s++) begin
-      position_last[s] = position_bank[s] == LAST_BANK;
       capturing[s] = 1'b0;
-      for (int g = 0; g < 4; g++) begin
-        starting_group[4 * s + g] = 1'b0;
-      end
       for (int k = 0; k < 16; k++) begin
-        capturing[s] = capturing[s] | (state[k] == CAPTURING && slot_stream[k] == 1'(s));
-        starting_group[4 * s + k / 4] = starting_group[4 * s + k / 4] | (start[k] && slot_stream[k] == 1'(s));
+        capturing[s] = capturing[s] | (state[k] == CAPTURING && stream[k] == 1'(s));
       end
-      starting[s] = |starting_group[4 * s +: 4];
-      written[s] = beat_valid[s] && (capturing[s] || starting[s]);
+    end
+
+    starting[0] = |(candidate_zero & reached);
+    starting[1] = |(candidate_one & reached);
+
+    for (int s = 0; s < 2; s++) begin
+      written[s] = beat_valid[0][s] && (capturing[s] || starting[s]);
     end
 
     for (int k = 0; k < 16; k++) begin
-      count_sure[k] = active_beat[k] && (slot_stream[k] ? capturing[1] : capturing[0]);
-      count_zero[k] = active_beat[k] && !slot_stream[k] && !capturing[0];
-      count_one[k] = active_beat[k] && slot_stream[k] && !capturing[1];
+      count_sure[k] = active_beat[k] && (stream[k] ? capturing[1] : capturing[0]);
+      count_zero[k] = active_beat[k] && !stream[k] && !capturing[0];
+      count_one[k] = active_beat[k] && stream[k] && !capturing[1];
       counting[k] = start[k] || count_sure[k] || (count_zero[k] && starting[0]) || (count_one[k] && starting[1]);
-      saturated[k] = count[k] == COUNT_LIMIT;
       reach_length[k] = count[k] == {2'b0, slot_last_offset[k]};
     end
   end
@@ -210,47 +221,74 @@ module capbuf_scoreboard #(
     logic        start_clock;
     logic        count_clock;
     logic [1:0]  state_q;
+    logic        match_armed_q;
+    logic        view_complete_q;
+    logic        check_idle_q;
     logic        started_q;
     logic        stream_q;
     logic        stream_match_q;       // copy that selects the beat's valid and tag
     logic [3:0]  stream_ts_q;          // copies that select the beat's timestamp, 16 bits each
+    logic        stream_decode_q;      // copy for the first beat decode of queued windows
     logic        stream_newest_q;      // copy for the lookup of a window just accepted
     logic [7:0]  tag_q;
     logic [63:0] start_ts_q;
     logic [10:0] last_offset_q;
     logic [2:0]  base_bank_q;
+    logic [1:0][2:0] base_bank_decode_q;  // copies for the first beat decode of each half of the readers
     logic [2:0]  base_bank_newest_q;
     logic [7:0]  base_row_q;
     logic [63:0] first_ts_q;           // inverted
     logic [12:0] count_q;
     logic [9:0]  count_row_q;
+    logic [2:0]  count_bank_q;
+    logic [1:0][8:0] bound_row_q;      // a copy for each half of the readers
+    logic [1:0][2:0] bound_bank_q;
+    logic        saturated_q;
     logic        beat_valid_own;
     logic [7:0]  beat_tag_own;
     logic [63:0] beat_ts_own;
 
     assign state[k] = state_q;
+    assign view_complete[k] = view_complete_q;
     assign started[k] = started_q;
-    assign slot_idle[k] = state_q == IDLE;
-    assign slot_stream[k] = stream_q;
+    assign slot_idle[k] = check_idle_q;
+    assign stream[k] = stream_q;
+    assign slot_stream[k] = stream_decode_q;
     assign slot_last_offset[k] = last_offset_q;
-    assign slot_base_bank[k] = base_bank_q;
+    assign base_bank[k] = base_bank_q;
+
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      assign slot_base_bank[h][k] = base_bank_decode_q[h];
+      assign judge_row_next[h][k] = bound_row_q[h];
+      assign judge_bank_next[h][k] = bound_bank_q[h];
+    end
+
     assign slot_stream_newest[k] = stream_newest_q;
     assign slot_base_bank_newest[k] = base_bank_newest_q;
     assign slot_base_row[k] = base_row_q;
     assign first_ts[k] = ~first_ts_q;
     assign count[k] = count_q;
     assign count_row[k] = count_row_q;
+    assign count_bank[k] = count_bank_q;
+    assign bound_row[k] = bound_row_q[0];
+    assign bound_bank[k] = bound_bank_q[0];
 
     // Beat of the slot's own stream
-    assign beat_valid_own = stream_match_q ? beat_valid[1] : beat_valid[0];
-    assign beat_tag_own = stream_match_q ? beat_tag[1] : beat_tag[0];
+    localparam int COPY = k / 4;
+
+    assign beat_valid_own = stream_match_q ? beat_valid[COPY][1] : beat_valid[COPY][0];
+    assign beat_tag_own = stream_match_q ? beat_tag[COPY][1] : beat_tag[COPY][0];
 
     for (genvar g = 0; g < 4; g++) begin : g_ts_select
-      assign beat_ts_own[16 * g +: 16] = stream_ts_q[g] ? beat_ts[1][16 * g +: 16] : beat_ts[0][16 * g +: 16];
+      assign beat_ts_own[16 * g +: 16] = stream_ts_q[g] ? beat_ts[COPY][1][16 * g +: 16] : beat_ts[COPY][0][16 * g +: 16];
     end
 
-    assign start[k] = state_q == ARMED && beat_valid_own && tag_q == beat_tag_own && start_reached(start_ts_q, beat_ts_own);
-    assign active_beat[k] = (state_q == CAPTURING || state_q == COMPLETE) && beat_valid_own;
+    assign candidate[k] = match_armed_q && beat_valid_own && tag_q == beat_tag_own;
+    assign candidate_zero[k] = candidate[k] && !stream_q;
+    assign candidate_one[k] = candidate[k] && stream_q;
+    assign reached[k] = start_reached(start_ts_q, beat_ts_own);
+    assign start[k] = candidate[k] && reached[k];
+    assign active_beat[k] = (state_q == CAPTURING || state_q == COMPLETE) && !saturated_q && beat_valid_own;
 
     capbuf_clock_gate u_command_gate (
       .clk         (clk_core),
@@ -266,29 +304,48 @@ module capbuf_scoreboard #(
       .gated_clk   (start_clock)
     );
 
-    // The count gate opens for every beat of the slot's stream, and the count itself waits
-    // for the write decision, which keeps the late decision off the gate's enable.
+    // The count decision arrives last in the cycle, after the timestamp compare of every slot,
+    // so it drives the count gate's enable rather than a select in front of the slot's count
+    // and bound registers, and passes one cell instead of a select tree.
     capbuf_clock_gate u_count_gate (
       .clk         (clk_core),
-      .enable      ((state_q != IDLE && beat_valid_own) | arm[k] | rst),
+      .enable      (counting[k] | arm[k] | rst),
       .test_enable (scan_en),
       .gated_clk   (count_clock)
     );
 
     // A capturing slot counts every beat of its stream, because its own capture
     // writes it, so completion needs no write decision.
-    always_ff @(posedge clk_core) begin
+    logic [1:0] state_next;
+
+    always_comb begin
       if (rst) begin
-        state_q <= IDLE;
+        state_next = IDLE;
       end else if (arm[k]) begin
-        state_q <= ARMED;
+        state_next = ARMED;
       end else if (clear[k]) begin
-        state_q <= IDLE;
+        state_next = IDLE;
       end else if (start[k]) begin
-        state_q <= last_offset_q == 11'd0 ? COMPLETE : CAPTURING;
+        state_next = last_offset_q == 11'd0 ? COMPLETE : CAPTURING;
       end else if (state_q == CAPTURING && beat_valid_own && reach_length[k]) begin
-        state_q <= COMPLETE;
+        state_next = COMPLETE;
+      end else begin
+        state_next = state_q;
       end
+    end
+
+    always_ff @(posedge clk_core) begin
+      state_q <= state_next;
+    end
+
+    // The match, the view and the sequencers' window check read the state from
+    // flags of their own, so that none waits behind the state's other loads.
+    // Keep stops synthesis from merging the flags.
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      match_armed_q <= state_next == ARMED;
+      view_complete_q <= state_next == COMPLETE;
+      check_idle_q <= state_next == IDLE;
     end
 
     always_ff @(posedge clk_core) begin
@@ -299,32 +356,29 @@ module capbuf_scoreboard #(
       end
     end
 
-    // The stream is read as status in every state. Tag, start and length
-    // matter only while the slot is armed or later.
-    always_ff @(posedge command_clock) begin
-      if (rst) begin
-        stream_q <= 1'b0;
-      end else begin
-        stream_q <= held_stream;
-      end
-    end
-
-    // The stream flag selects 73 bits of the beat. Copies near each group of them keep that
-    // fanout off the slot match, and one more serves the sequencers' lookup of a window just
-    // accepted, which has the least time. Keep stops synthesis from merging the copies.
+    // The stream is read as status in every state, so it keeps its reset. The flag selects 73
+    // bits of the beat. Copies near each group of them keep that fanout off the slot match, one
+    // serves the sequencers' first beat decode of queued windows, and one more their lookup of a
+    // window just accepted, which has the least time. Every copy is kept, because synthesis
+    // otherwise folds the plain flag into one of them.
     (* keep *)
     always_ff @(posedge command_clock) begin
       if (rst) begin
+        stream_q <= 1'b0;
         stream_match_q <= 1'b0;
         stream_ts_q <= '0;
+        stream_decode_q <= 1'b0;
         stream_newest_q <= 1'b0;
       end else begin
+        stream_q <= held_stream;
         stream_match_q <= held_stream;
         stream_ts_q <= {4{held_stream}};
+        stream_decode_q <= held_stream;
         stream_newest_q <= held_stream;
       end
     end
 
+    // Tag, start and length matter only while the slot is armed or later.
     always_ff @(posedge command_clock) begin
       tag_q <= held_tag;
       start_ts_q <= held_start_ts;
@@ -341,40 +395,90 @@ module capbuf_scoreboard #(
     end
 
     // The base bank enters the first beat check of every queued window, also
-    // before the slot has started, so it keeps its reset. Its copy serves the
-    // lookup of a window just accepted. Keep stops synthesis from merging them.
+    // before the slot has started, so it keeps its reset. Each half of the
+    // readers looks it up from a copy of its own, which stands near its 16
+    // decode entries, and one more copy serves the lookup of a window just
+    // accepted. Keep stops synthesis from merging the copies.
     (* keep *)
     always_ff @(posedge start_clock) begin
       if (rst) begin
         base_bank_q <= '0;
+        base_bank_decode_q <= '0;
         base_bank_newest_q <= '0;
       end else begin
         base_bank_q <= position_bank[stream_q];
+        base_bank_decode_q <= {2{position_bank[stream_q]}};
         base_bank_newest_q <= position_bank[stream_q];
       end
     end
 
-    // Both outcomes of the count are formed ahead of the count decision, which
-    // arrives late in the cycle. They are kept as wires, so that synthesis
-    // leaves a single select behind the decision.
-    (* keep *) logic [22:0] count_counted;    // {count_row, count} if the beat counts
-    (* keep *) logic [22:0] count_held;
+    // The count gate opens only for a counted beat, so the registers take the
+    // counted values. An armed slot counts its first beat at the stream's write
+    // bank, and later beats from its own count bank, so that the write position
+    // reaches the count and the view's bound without the row increment.
+    logic [2:0]  position_now;
+    logic        position_last;
+    logic        count_last;
+    logic [12:0] count_next;
+    logic [9:0]  count_row_next;
+    logic [2:0]  count_bank_next;
+    logic        saturated_next;
+
+    assign position_now = position_bank[stream_q];
+    assign position_last = position_now == LAST_BANK;
+    assign count_last = count_bank_q == LAST_BANK;
 
     always_comb begin
       if (rst || arm[k]) begin
-        count_counted = '0;
-        count_held = '0;
-      end else if (saturated[k]) begin
-        count_counted = {count_row_q, count_q};
-        count_held = {count_row_q, count_q};
+        count_next = '0;
+        count_row_next = '0;
+        count_bank_next = '0;
+      end else if (state_q == ARMED) begin
+        count_next = 13'd1;
+        count_row_next = {9'd0, position_last};
+        count_bank_next = position_last ? 3'd0 : position_now + 3'd1;
       end else begin
-        count_counted = {position_last[stream_q] ? count_row_q + 10'd1 : count_row_q, count_q + 13'd1};
-        count_held = {count_row_q, count_q};
+        count_next = count_q + 13'd1;
+        count_row_next = count_last ? count_row_q + 10'd1 : count_row_q;
+        count_bank_next = count_last ? 3'd0 : count_bank_q + 3'd1;
       end
     end
 
+    assign saturated_next = !(rst || arm[k]) && count_q == COUNT_LIMIT - 13'd1;
+
     always_ff @(posedge count_clock) begin
-      {count_row_q, count_q} <= counting[k] ? count_counted : count_held;
+      count_q <= count_next;
+      count_row_q <= count_row_next;
+      count_bank_q <= count_bank_next;
+      saturated_q <= saturated_next;
+    end
+
+    // The view's bound is registered with the count, so that the sequencers'
+    // 32 lookups start from registers, a copy for each half of them. A
+    // saturated count takes no more beats. A count that has lapped the ring
+    // belongs to a started slot, so its bank steps from the count bank, which
+    // keeps the write position off the bound. Keep stops synthesis from
+    // merging the copies.
+    logic [8:0] bound_row_next;
+    logic [2:0] bound_bank_next;
+
+    always_comb begin
+      if (saturated_next) begin
+        bound_row_next = '1;
+      end else begin
+        bound_row_next = {count_row_next[9], count_row_next[7:0] & {8{count_row_next[8]}}};
+      end
+      if (count_row_next[9] || count_row_next[8]) begin
+        bound_bank_next = count_last ? 3'd0 : count_bank_q + 3'd1;
+      end else begin
+        bound_bank_next = '0;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge count_clock) begin
+      bound_row_q <= {2{bound_row_next}};
+      bound_bank_q <= {2{bound_bank_next}};
     end
   end
 
@@ -396,6 +500,7 @@ module capbuf_scoreboard #(
       end
     end
 
+    (* keep *)
     always_ff @(posedge clk_core) begin
       if (rst) begin
         write_valid[s] <= 1'b0;
@@ -405,6 +510,20 @@ module capbuf_scoreboard #(
         write_valid[s] <= written[s];
         write_bank[s] <= position_bank[s];
         write_row[s] <= position_row[s];
+      end
+    end
+
+    // The allocator reads the write schedule from a copy of its own, so that
+    // its 16 target decodes stay off the position's loads in the slots. Keep
+    // on both stops synthesis from merging them.
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      if (rst) begin
+        schedule_valid[s] <= 1'b0;
+        schedule_bank[s] <= '0;
+      end else begin
+        schedule_valid[s] <= written[s];
+        schedule_bank[s] <= position_bank[s];
       end
     end
   end
@@ -420,6 +539,10 @@ module capbuf_scoreboard #(
   // {row offset, bank}, with the bound {judge_row, judge_bank}: the count
   // plus the base bank, one ring back, or all ones once the count saturates.
   // Below the bound the beat is lost, and only a complete slot grants.
+  //
+  // The bound comes from the slot's own count bank, which equals the stream's
+  // write bank while the slot counts, so that no lookup waits for the write
+  // position.
   for (genvar k = 0; k < 16; k++) begin : g_judge
     logic       complete_next;
     logic [8:0] row_next;
@@ -432,36 +555,30 @@ module capbuf_scoreboard #(
     assign judge_row[k] = row_q;
     assign judge_bank[k] = bank_q;
     assign judge_complete_next[k] = complete_next;
-    assign judge_row_next[k] = row_next;
-    assign judge_bank_next[k] = bank_next;
 
     // The view has no reset term of its own, which would put the reset copy's
     // fanout in front of every lookup. The registers it is formed from are
     // reset within an edge, and a core reset lasts far longer.
     always_comb begin
-      if (arm[k] || clear[k]) begin
-        complete_next = 1'b0;
-        row_next = '0;
-        bank_next = '0;
-      end else begin
-        complete_next = state[k] == COMPLETE;
-        if (saturated[k]) begin
-          row_next = '1;
-        end else begin
-          row_next = {count_row[k][9], count_row[k][7:0] & {8{count_row[k][8]}}};
-        end
-        if (count_row[k][9] || count_row[k][8]) begin
-          bank_next = position_bank[slot_stream[k]];
-        end else begin
-          bank_next = '0;
-        end
-      end
+      complete_next = view_complete[k];
+      row_next = bound_row[k];
+      bank_next = bound_bank[k];
     end
 
+    // Only the registered view hides the old capture. The queued windows'
+    // decode takes the view unhidden, because a command acting at this edge
+    // makes every window queued on the slot lost before its decode is read,
+    // and the view's outputs then need no gate in front of 32 lookups.
     always_ff @(posedge clk_core) begin
-      complete_q <= complete_next;
-      row_q <= row_next;
-      bank_q <= bank_next;
+      if (arm[k] || clear[k]) begin
+        complete_q <= 1'b0;
+        row_q <= '0;
+        bank_q <= '0;
+      end else begin
+        complete_q <= complete_next;
+        row_q <= row_next;
+        bank_q <= bank_next;
+      end
     end
   end
 
@@ -513,9 +630,9 @@ module capbuf_scoreboard #(
     status_count = '0;
     for (int k = 0; k < 16; k++) begin
       status_state = status_state | ({2{status_select[k]}} & state[k]);
-      status_stream = status_stream | (status_select[k] & slot_stream[k]);
+      status_stream = status_stream | (status_select[k] & stream[k]);
       status_started = status_started | (status_select[k] & started[k]);
-      status_base_bank = status_base_bank | ({3{status_select[k]}} & slot_base_bank[k]);
+      status_base_bank = status_base_bank | ({3{status_select[k]}} & base_bank[k]);
       status_base_row = status_base_row | ({8{status_select[k]}} & slot_base_row[k]);
       status_first_ts = status_first_ts | ({64{status_select[k]}} & first_ts[k]);
       status_count = status_count | ({13{status_select[k]}} & count[k]);

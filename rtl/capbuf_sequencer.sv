@@ -384,6 +384,29 @@ module capbuf_sequencer #(
   logic [DEPTH-1:0]            entry_second_carry;   // and so is the second
   logic [DEPTH-1:0]            entry_stream;
 
+  // First beat {row offset + carry, bank} below a bound {row, bank}. The
+  // carry and the bank come out of the base bank lookup and an add, after the
+  // bound, so the row offset is compared for both values of the carry and the
+  // carry selects at the end. With a carry the row is below the bound's row
+  // when the row offset is and is not the row just below it.
+  function automatic logic beat_below(input logic [8:0] row_offset, input logic carry, input logic [2:0] bank,
+                                      input logic [11:0] bound);
+    logic row_below;
+    logic row_equal;
+    logic row_above_equal;
+    logic bank_below;
+
+    row_below = row_offset < bound[11:3];
+    row_equal = row_offset == bound[11:3];
+    row_above_equal = row_offset + 9'd1 == bound[11:3];
+    bank_below = bank < bound[2:0];
+    if (carry) begin
+      beat_below = (row_below && !row_above_equal) || (row_above_equal && bank_below);
+    end else begin
+      beat_below = row_below || (row_equal && bank_below);
+    end
+  endfunction
+
   for (genvar i = 0; i < DEPTH; i++) begin : g_decode
     logic [2:0]  base_bank;
     logic        stream;
@@ -392,7 +415,6 @@ module capbuf_sequencer #(
     logic [3:0]  bank_sum;
     logic        carry;
     logic [2:0]  first_bank;
-    logic [3:0]  first_step;
     logic        complete_q;
     logic        beyond_q;
     logic [2:0]  bank_q;
@@ -418,12 +440,11 @@ module capbuf_sequencer #(
       bank_sum = {1'b0, entry_bank_offset[i]} + {1'b0, base_bank};
       carry = bank_sum >= 4'(BANKS);
       first_bank = carry ? 3'(bank_sum - 4'(BANKS)) : bank_sum[2:0];
-      first_step = carry ? bank_sum + 4'(8 - BANKS) : bank_sum;
     end
 
     always_ff @(posedge clk_core) begin
       complete_q <= complete;
-      beyond_q <= first_beat_below(entry_row_offset[i], first_step, bound);
+      beyond_q <= beat_below(entry_row_offset[i], carry, first_bank, bound);
       bank_q <= first_bank;
       carry_q <= carry;
       second_carry_q <= carry || first_bank == LAST_BANK;
@@ -465,7 +486,6 @@ module capbuf_sequencer #(
   logic [3:0]  newest_bank_sum;
   logic        newest_carry;
   logic [2:0]  newest_first_bank;
-  logic [3:0]  newest_step;
   logic        newest_beyond;
   logic        newest_complete;
   logic        newest_hit;
@@ -485,8 +505,7 @@ module capbuf_sequencer #(
     newest_bank_sum = {1'b0, newest_bank_offset} + {1'b0, newest_base_bank};
     newest_carry = newest_bank_sum >= 4'(BANKS);
     newest_first_bank = newest_carry ? 3'(newest_bank_sum - 4'(BANKS)) : newest_bank_sum[2:0];
-    newest_step = newest_carry ? newest_bank_sum + 4'(8 - BANKS) : newest_bank_sum;
-    newest_beyond = first_beat_below(newest_row_offset, newest_step, view_bound);
+    newest_beyond = beat_below(newest_row_offset, newest_carry, newest_first_bank, view_bound);
   end
 
   assign newest_complete = view_complete;

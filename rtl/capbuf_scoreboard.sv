@@ -217,6 +217,14 @@ module capbuf_scoreboard #(
 
   // Slot state and fields
   for (genvar k = 0; k < 16; k++) begin : g_slot
+    // Each slot takes its own copy of the core reset, placed with it. A single copy for the unit
+    // reached the slots' flops and gate enables through a buffer tree 420 ps too slow at placement.
+    logic rst_slot;
+
+    (* keep *)
+    always_ff @(posedge clk_core)
+      rst_slot <= rst_in;
+
     logic        command_clock;
     logic        start_clock;
     logic        count_clock;
@@ -292,14 +300,14 @@ module capbuf_scoreboard #(
 
     capbuf_clock_gate u_command_gate (
       .clk         (clk_core),
-      .enable      (arm[k] | rst),
+      .enable      (arm[k] | rst_slot),
       .test_enable (scan_en),
       .gated_clk   (command_clock)
     );
 
     capbuf_clock_gate u_start_gate (
       .clk         (clk_core),
-      .enable      (start[k] | rst),
+      .enable      (start[k] | rst_slot),
       .test_enable (scan_en),
       .gated_clk   (start_clock)
     );
@@ -309,7 +317,7 @@ module capbuf_scoreboard #(
     // and bound registers, and passes one cell instead of a select tree.
     capbuf_clock_gate u_count_gate (
       .clk         (clk_core),
-      .enable      (counting[k] | arm[k] | rst),
+      .enable      (counting[k] | arm[k] | rst_slot),
       .test_enable (scan_en),
       .gated_clk   (count_clock)
     );
@@ -319,7 +327,7 @@ module capbuf_scoreboard #(
     logic [1:0] state_next;
 
     always_comb begin
-      if (rst) begin
+      if (rst_slot) begin
         state_next = IDLE;
       end else if (arm[k]) begin
         state_next = ARMED;
@@ -349,7 +357,7 @@ module capbuf_scoreboard #(
     end
 
     always_ff @(posedge clk_core) begin
-      if (rst) begin
+      if (rst_slot) begin
         started_q <= 1'b0;
       end else if (start[k]) begin
         started_q <= 1'b1;
@@ -363,7 +371,7 @@ module capbuf_scoreboard #(
     // otherwise folds the plain flag into one of them.
     (* keep *)
     always_ff @(posedge command_clock) begin
-      if (rst) begin
+      if (rst_slot) begin
         stream_q <= 1'b0;
         stream_match_q <= 1'b0;
         stream_ts_q <= '0;
@@ -401,7 +409,7 @@ module capbuf_scoreboard #(
     // accepted. Keep stops synthesis from merging the copies.
     (* keep *)
     always_ff @(posedge start_clock) begin
-      if (rst) begin
+      if (rst_slot) begin
         base_bank_q <= '0;
         base_bank_decode_q <= '0;
         base_bank_newest_q <= '0;
@@ -429,7 +437,7 @@ module capbuf_scoreboard #(
     assign count_last = count_bank_q == LAST_BANK;
 
     always_comb begin
-      if (rst || arm[k]) begin
+      if (rst_slot || arm[k]) begin
         count_next = '0;
         count_row_next = '0;
         count_bank_next = '0;
@@ -444,7 +452,7 @@ module capbuf_scoreboard #(
       end
     end
 
-    assign saturated_next = !(rst || arm[k]) && count_q == COUNT_LIMIT - 13'd1;
+    assign saturated_next = !(rst_slot || arm[k]) && count_q == COUNT_LIMIT - 13'd1;
 
     always_ff @(posedge count_clock) begin
       count_q <= count_next;

@@ -76,22 +76,39 @@ module capbuf_control (
   // SLOT SELECT
   // The slot is decoded here, into a copy for the scoreboard and one for each
   // pair of readers, so that the select reaches its loads from registers
-  // rather than through a decode and a buffer tree across the cluster. Keep
-  // stops synthesis from merging the copies.
-  logic [15:0] slot_select;
+  // rather than through a decode and a buffer tree across the cluster. Each
+  // copy also forms the start term from its own copies of the step and
+  // acknowledge registers, because one start term for all 80 flops missed
+  // setup by 130 ps at placement. Keep stops synthesis from merging the copies.
+  logic [4:0][2:0] step_copy;
+  logic [4:0]      acknowledge_copy;
+  logic [4:0]      start_copy;
+  logic [15:0]     slot_decode;
 
   always_comb begin
     for (int k = 0; k < 16; k++) begin
-      slot_select[k] = start && hold_op != 2'd0 && hold_slot == 4'(k);
+      slot_decode[k] = hold_op != 2'd0 && hold_slot == 4'(k);
+    end
+    for (int c = 0; c < 5; c++) begin
+      start_copy[c] = request_synced && !acknowledge_copy[c] && step_copy[c] == 3'b000;
     end
   end
 
-  (* keep *)
-  always_ff @(posedge clk_core) begin
-    if (rst) begin
-      command_select <= '0;
-    end else begin
-      command_select <= {5{slot_select}};
+  for (genvar c = 0; c < 5; c++) begin : g_copy
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      if (rst) begin
+        step_copy[c] <= '0;
+        acknowledge_copy[c] <= 1'b0;
+        command_select[c] <= '0;
+      end else begin
+        step_copy[c] <= {step_copy[c][1:0], start_copy[c]};
+        command_select[c] <= slot_decode & {16{start_copy[c]}};
+        if (step_copy[c][2])
+          acknowledge_copy[c] <= 1'b1;
+        else if (!request_synced)
+          acknowledge_copy[c] <= 1'b0;
+      end
     end
   end
 

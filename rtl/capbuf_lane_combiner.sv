@@ -125,11 +125,21 @@ module capbuf_lane_combiner #(
     .gated_clk   (data_clock)
   );
 
-  always_ff @(posedge data_clock) begin
-    if (rst)
-      lane_data <= '0;
-    else
-      lane_data <= data_or;
+  // The data register takes four copies of the reset, one for each 64 bits, placed with them along the
+  // pins: one copy reached the 256 flops through a chain of buffers 130 ps too slow at placement.
+  logic [3:0] rst_data;
+
+  (* keep *)
+  always_ff @(posedge clk_core)
+    rst_data <= {4{rst_in}};
+
+  for (genvar g = 0; g < 4; g++) begin : g_data
+    always_ff @(posedge data_clock) begin
+      if (rst_data[g])
+        lane_data[64 * g +: 64] <= '0;
+      else
+        lane_data[64 * g +: 64] <= data_or[64 * g +: 64];
+    end
   end
 
 endmodule

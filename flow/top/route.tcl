@@ -93,7 +93,7 @@ if {$start eq "global"} {
   # parasitics before repair and detailed routing.
   if {[info exists ::env(TOP_ROUTE_STOP)] && $::env(TOP_ROUTE_STOP) eq "groute"} {
     # The estimated parasitics go out as SPEF, so that the top clock report can read the tree on them.
-    write_spef $build/route_groute.spef
+    estimate_parasitics -global_routing -spef_file $build/route_groute.spef
     report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
       > $build/reports/route_groute_setup.rpt
     report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \

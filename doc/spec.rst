@@ -124,21 +124,33 @@ reader, and the grant moves the beat register on. The next request depends
 on this grant and grant order is fixed cycle for cycle, so the loop cannot be
 pipelined. It is shortened by structure:
 
-* The beat register holds the bank of the beat and of the next beat, over
-  one row offset with a carry for each, so that neither the entry into
-  service nor a compare waits for an increment.
+* The sequencer's registers hold the window as it stood before the last
+  grant, beside a registered copy of that grant. The current beat is the held
+  beat, or the one after it if the copy is set. The held beat and the two
+  after it are kept as banks with a row carry each over one row offset, so
+  that neither the entry into service nor a compare waits for an increment.
+  The grant itself loads only the service state and its own copies.
 * The scoreboard check and the credit check are computed a cycle early for
   both outcomes (granted and not granted), from the values that the count,
-  the write schedule and the registered credit input will hold at the grant
-  edge. The grant only selects between the two.
+  the write schedule and the credit input will hold at the grant edge. The
+  request for each outcome is registered one-hot over the 16 targets, and
+  each credit check in a register beside it.
 * The first beat of a window is checked in the decode stage against per-slot
   bounds, by a carry-save compare of the offset plus the base bank with the
   bound. A window that has waited in the queue for a cycle is decoded a cycle
   ahead into registers of its own, from the view that the scoreboard forms
   for the coming edge. Only a window accepted at the last edge is decoded in
   the cycle, through the lookup that the window in service uses otherwise.
-* What remains in the loop is the 8-way round robin, the OR of the 16 grants
-  of a reader and a 2:1 select into each register.
+* The allocator keeps its own registered copy of each reader's grant beside
+  the arbiters, and selects each reader's request with it. What remains in
+  the loop is that 2:1 select, the 8-way round robin, whose order is formed
+  from its pointer register alone, and the OR of the 16 grants of a reader.
+  All of it lies inside the allocator, and the grant travels to the reader
+  once.
+* The base row of the window's slot is taken into a register as the window
+  enters service, so the row that the allocator reads with the grant is one
+  add from registers. A window asks only once its slot has started, and an
+  arm makes the window lost first, so the base row cannot change under it.
 
 The B0 change lands in the early check and in the decode stage's first-beat
 check, not in the round robin. The loop-rework record in runs/ gives the

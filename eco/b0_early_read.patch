@@ -43,7 +43,7 @@
            bank_next = '0;
 --- a/rtl/capbuf_sequencer.sv
 +++ b/rtl/capbuf_sequencer.sv
-@@ -436,7 +436,7 @@
+@@ -474,7 +474,7 @@
      assign entry_stream[i] = stream_q;
      assign blocked = stream_q ? written_one[bank_q] : written_zero[bank_q];
  
@@ -52,7 +52,7 @@
  
      // A command pulse now acts after the selection but before the first grant.
      assign entry_doomed[i] = entry_error[i] || entry_lost[i] || entry_hit[i] || (complete_q && beyond_q);
-@@ -491,7 +491,7 @@
+@@ -529,7 +529,7 @@
  
    assign newest_complete = view_complete;
    assign newest_hit = |(command_select & newest_check_select);
@@ -61,14 +61,14 @@
    assign newest_doomed = newest_error || newest_lost || newest_hit || (newest_complete && newest_beyond);
    assign newest_blocked = newest_stream ? written_one[newest_first_bank] : written_zero[newest_first_bank];
    assign newest_asks = !newest_doomed && !newest_blocked;
-@@ -645,8 +645,8 @@
-   assign beyond_next = first_beat_below(row_base, {next_carry, next_bank}, window_bound);
+@@ -773,8 +773,8 @@
+                                       : row_below || (row_equal && upcoming_bank_below);
    assign lost_now = window_doomed || window_hit || (window_complete && beyond_now);
    assign lost_next = window_doomed || window_hit || (window_complete && beyond_next);
 -  assign grantable_now = window_complete && !beyond_now;
 -  assign grantable_next = window_complete && !beyond_next;
 +  assign grantable_now = window_complete != beyond_now;
 +  assign grantable_next = window_complete != beyond_next;
-   assign blocked_now = window_stream ? written_one[beat_bank] : written_zero[beat_bank];
-   assign blocked_next = window_stream ? written_one[next_bank] : written_zero[next_bank];
-   assign credit_kept = credits != 5'd0 || credit;
+   assign credits_nonzero = issue_valid ? credits_held > 5'd1 : credits_held != 5'd0;
+   assign credits_plural = issue_valid ? credits_held > 5'd2 : credits_held > 5'd1;
+ 

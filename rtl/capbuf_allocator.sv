@@ -11,8 +11,10 @@ module capbuf_allocator #(
   output logic [BANKS-1:0][1:0]         written_target,
 
   // READERS
-  input  logic [7:0][1:0]               ask_stream,
-  input  logic [7:0][BANKS-1:0]         ask_bank,
+  input  logic [7:0][BANKS-1:0][1:0]    ask_advance,
+  input  logic [7:0][BANKS-1:0][1:0]    ask_hold,
+  input  logic [7:0]                    credit_advance,
+  input  logic [7:0]                    credit_hold,
   input  logic [7:0][7:0]               beat_row,
   output logic [7:0]                    granted,
 
@@ -31,6 +33,25 @@ module capbuf_allocator #(
   always_ff @(posedge clk_core)
     rst <= rst_in;
 
+  // REQUEST SELECT
+  // Each reader registers its request and its credit check for both outcomes
+  // of the last grant, and a copy of that grant, registered here beside the
+  // arbiters, picks one. The grant loop therefore stays inside the allocator,
+  // and only the grant goes back to the reader. Keep stops synthesis from
+  // merging the copy with the reader's own.
+  logic [7:0] step;
+
+  for (genvar r = 0; r < 8; r++) begin : g_step
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      if (rst) begin
+        step[r] <= 1'b0;
+      end else begin
+        step[r] <= granted[r];
+      end
+    end
+  end
+
   // TARGET ARBITERS
   // Targets written at the grant edge get no request: the sequencers fold
   // the write schedule into their early check.
@@ -46,7 +67,8 @@ module capbuf_allocator #(
       assign written_target[b][s] = write_valid[s] && write_bank[s] == 3'(b);
 
       for (genvar r = 0; r < 8; r++) begin : g_reader
-        assign request[r] = ask_stream[r][s] && ask_bank[r][b];
+        assign request[r] = step[r] ? ask_advance[r][b][s] && credit_advance[r]
+                                    : ask_hold[r][b][s] && credit_hold[r];
       end
 
       capbuf_round_robin u_arbiter (
@@ -84,11 +106,17 @@ module capbuf_allocator #(
     end
   end
 
+  // A reader asks one target at most, so its grant is the OR of its grants
+  // over the targets, built as two levels. Keep holds the first level, which
+  // synthesis would otherwise fold into a chain.
+  (* keep *) logic [3:0][7:0] granted_part;
+
   always_comb begin
-    granted = '0;
+    granted_part = '0;
     for (int t = 0; t < 2 * BANKS; t++) begin
-      granted = granted | grant_by_target[t];
+      granted_part[t % 4] = granted_part[t % 4] | grant_by_target[t];
     end
+    granted = granted_part[0] | granted_part[1] | granted_part[2] | granted_part[3];
   end
 
 endmodule

@@ -74,8 +74,10 @@ module capbuf_read_cluster #(
   logic [15:0][8:0]       judge_row_next;
   logic [15:0][2:0]       judge_bank_next;
   logic [BANKS-1:0][1:0]  written_target;
-  logic [7:0][1:0]        ask_stream;
-  logic [7:0][BANKS-1:0]  ask_bank;
+  logic [7:0][BANKS-1:0][1:0] ask_advance;
+  logic [7:0][BANKS-1:0][1:0] ask_hold;
+  logic [7:0]             credit_advance;
+  logic [7:0]             credit_hold;
   logic [7:0][7:0]        beat_row;
   logic [7:0]             granted;
 
@@ -149,8 +151,10 @@ module capbuf_read_cluster #(
       .judge_row_next   (judge_row_next),
       .judge_bank_next  (judge_bank_next),
       .written_target   (written_target),
-      .ask_stream       (ask_stream[r]),
-      .ask_bank         (ask_bank[r]),
+      .ask_advance      (ask_advance[r]),
+      .ask_hold         (ask_hold[r]),
+      .credit_advance   (credit_advance[r]),
+      .credit_hold      (credit_hold[r]),
       .beat_row         (beat_row[r]),
       .granted          (granted[r]),
       .issue_valid      (issue_valid[r]),
@@ -169,8 +173,10 @@ module capbuf_read_cluster #(
     .write_valid    (write_valid),
     .write_bank     (write_bank),
     .written_target (written_target),
-    .ask_stream     (ask_stream),
-    .ask_bank       (ask_bank),
+    .ask_advance    (ask_advance),
+    .ask_hold       (ask_hold),
+    .credit_advance (credit_advance),
+    .credit_hold    (credit_hold),
     .beat_row       (beat_row),
     .granted        (granted),
     .read_valid     (read_valid),

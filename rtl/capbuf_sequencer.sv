@@ -37,8 +37,10 @@ module capbuf_sequencer #(
   input  logic [BANKS-1:0][1:0] written_target,     // written at the next grant edge
 
   // ALLOCATOR
-  output logic [1:0]            ask_stream,
-  output logic [BANKS-1:0]      ask_bank,
+  output logic [BANKS-1:0][1:0] ask_advance,        // request if granted at the last edge, one-hot or none
+  output logic [BANKS-1:0][1:0] ask_hold,           // request if not
+  output logic                  credit_advance,     // a credit for the request if granted at the last edge
+  output logic                  credit_hold,        // a credit for the request if not
   output logic [7:0]            beat_row,           // valid while asking
   input  logic                  granted,
 
@@ -62,10 +64,8 @@ module capbuf_sequencer #(
   localparam logic [2:0] LAST_BANK = 3'(BANKS - 1);
   localparam logic [4:0] CREDITS = 5'd16;
 
-  function automatic logic [BANKS-1:0] bank_select(input logic [2:0] bank);
-    for (int b = 0; b < BANKS; b++) begin
-      bank_select[b] = bank == 3'(b);
-    end
+  function automatic logic [2:0] bank_after(input logic [2:0] bank);
+    bank_after = bank == LAST_BANK ? 3'd0 : bank + 3'd1;
   endfunction
 
   // Beat {row offset, 0} plus a step below a bound {row, bank}. The step is
@@ -132,51 +132,19 @@ module capbuf_sequencer #(
     end
   endfunction
 
-  // Offset plus count above the last offset. The complement of the last
-  // offset joins the other two in a carry-save sum, so that a single carry
-  // tree decides the compare.
-  function automatic logic window_beyond(input logic [10:0] offset, input logic [10:0] count,
-                                         input logic [10:0] last_offset);
-    logic [10:0] sum;
-    logic [10:0] carry;                // weight of the next bit
-    logic [15:0] carry_generate;
-    logic [15:0] carry_propagate;
-
-    for (int i = 0; i < 11; i++) begin
-      sum[i] = offset[i] ^ count[i] ^ !last_offset[i];
-      carry[i] = (offset[i] & count[i]) | (offset[i] & !last_offset[i]) | (count[i] & !last_offset[i]);
-    end
-    for (int i = 0; i < 16; i++) begin
-      if (i == 0) begin
-        carry_generate[i] = 1'b0;
-        carry_propagate[i] = sum[i];
-      end else if (i < 11) begin
-        carry_generate[i] = sum[i] & carry[i - 1];
-        carry_propagate[i] = sum[i] | carry[i - 1];
-      end else begin
-        carry_generate[i] = 1'b0;
-        carry_propagate[i] = 1'b1;
-      end
-    end
-    for (int width = 1; width < 16; width = width * 2) begin
-      for (int i = 0; i < 16; i = i + 2 * width) begin
-        carry_generate[i] = carry_generate[i + width] || (carry_propagate[i + width] && carry_generate[i]);
-        carry_propagate[i] = carry_propagate[i + width] && carry_propagate[i];
-      end
-    end
-    window_beyond = carry[10] || carry_generate[0];
-  endfunction
-
   // REQUEST INPUT
   // The pins go straight into the queue entry, with only the offset split in
-  // between. The window check and the slot lookups follow in the decode stage.
+  // between. The pin valid meets registered terms alone before each push, and
+  // ready leaves from a register of its own, because the pins lie far from
+  // the cluster.
   logic [DEPTH-1:0]            entry_valid;
-  logic [DEPTH-1:0]            free;
+  logic [DEPTH-1:0]            free;                 // the entry that takes the next request
   logic [DEPTH-1:0]            push;
+  logic                        queue_open;           // fewer than four windows queued
   logic [2:0]                  request_bank_offset;
   logic [8:0]                  request_row_offset;
 
-  assign request_ready = request_enable && !(&entry_valid);
+  assign request_ready = request_enable && queue_open;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -184,7 +152,7 @@ module capbuf_sequencer #(
       for (int j = 0; j < i; j++) begin
         free[i] = free[i] && entry_valid[j];
       end
-      push[i] = request_valid && request_ready && free[i];
+      push[i] = request_valid && request_enable && free[i];
     end
   end
 
@@ -193,10 +161,12 @@ module capbuf_sequencer #(
 
   // REQUEST QUEUE
   // Entry fields have no reset, because nothing reads them while the entry is
-  // not valid.
+  // not valid. For the same reason the entry flags are cleared while the entry
+  // is free rather than at the push.
   logic [DEPTH-1:0]            entry_lost;
   logic [DEPTH-1:0][DEPTH-1:0] entry_older;          // [i][j]: entry i accepted before entry j
   logic [DEPTH-1:0][15:0]      entry_slot;
+  logic [DEPTH-1:0][3:0]       entry_slot_number;
   logic [DEPTH-1:0][2:0]       entry_bank_offset;
   logic [DEPTH-1:0][8:0]       entry_row_offset;
   logic [DEPTH-1:0][10:0]      entry_count;
@@ -209,7 +179,8 @@ module capbuf_sequencer #(
   logic [DEPTH-1:0]            select;
   logic                        enter;
   logic                        in_service;
-  logic                        view_in_service;      // copy that steers the shared lookup
+  logic                        view_window;          // copies that steer the shared lookup
+  logic                        view_newest;
   logic [15:0]                 window_slot;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -224,11 +195,21 @@ module capbuf_sequencer #(
       assign entry_slot[i][k] = slot_q == 4'(k);
     end
 
+    assign entry_slot_number[i] = slot_q;
     assign entry_bank_offset[i] = bank_offset_q;
     assign entry_row_offset[i] = row_offset_q;
     assign entry_count[i] = count_q;
     assign entry_id[i] = id_q;
-    assign entry_hit[i] = |(command_select & entry_slot[i]);
+
+    // Keep holds the OR over the slots as a tree, which synthesis would
+    // otherwise fold into a chain.
+    (* keep *) logic [3:0] hit_part;
+
+    for (genvar p = 0; p < 4; p++) begin : g_hit
+      assign hit_part[p] = |(command_select[4 * p +: 4] & entry_slot[i][4 * p +: 4]);
+    end
+
+    assign entry_hit[i] = |hit_part;
 
     capbuf_clock_gate u_entry_gate (
       .clk         (clk_core),
@@ -271,23 +252,40 @@ module capbuf_sequencer #(
         lost_q <= 1'b0;
         error_q <= 1'b0;
         older_q <= '0;
-      end else if (push[i]) begin
-        valid_q <= 1'b1;
-        lost_q <= 1'b0;
-        error_q <= 1'b0;
-        older_q <= '0;
       end else begin
+        valid_q <= push[i] || (valid_q && !(enter && select[i]));
+        lost_q <= valid_q && (entry_lost[i] || entry_hit[i]);
         if (newest[i]) begin
           error_q <= newest_error;
         end
-        if (enter && select[i]) begin
-          valid_q <= 1'b0;
+        if (valid_q) begin
+          older_q <= older_q | newest;
+        end else begin
+          older_q <= '0;
         end
-        if (entry_lost[i] || entry_hit[i]) begin
-          lost_q <= 1'b1;
-        end
-        older_q <= older_q | push;
       end
+    end
+  end
+
+  // The queue is full after this edge if it holds four windows, or three and
+  // takes a request, and none enters service. An entry into service always
+  // frees one, so it joins last, after the pin valid.
+  logic queue_three;
+  logic queue_four;
+
+  always_comb begin
+    queue_four = &entry_valid;
+    queue_three = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      queue_three = queue_three | (&(entry_valid | DEPTH'(1 << i)));
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      queue_open <= 1'b1;
+    end else begin
+      queue_open <= enter || !(request_valid && request_enable ? queue_three : queue_four);
     end
   end
 
@@ -339,23 +337,63 @@ module capbuf_sequencer #(
     end
   end
 
+  // Offset plus count above the last offset. The complement of the last
+  // offset joins the other two in a carry-save sum, and the carry out of the
+  // sum is formed over groups of three bits. Keep holds the groups, which
+  // synthesis would otherwise fold into a chain.
+  logic [10:0]           end_sum;
+  logic [10:0]           end_carry;              // weight of the next bit
+  logic [10:0]           end_generate;
+  logic [10:0]           end_propagate;
+  (* keep *) logic [3:0] group_generate;
+  (* keep *) logic [3:1] group_propagate;
+
+  always_comb begin
+    for (int i = 0; i < 11; i++) begin
+      end_sum[i] = newest_offset[i] ^ newest_count[i] ^ !newest_last_offset[i];
+      end_carry[i] = (newest_offset[i] & newest_count[i]) | (newest_offset[i] & !newest_last_offset[i])
+                     | (newest_count[i] & !newest_last_offset[i]);
+    end
+    end_generate[0] = 1'b0;
+    end_propagate[0] = end_sum[0];
+    for (int i = 1; i < 11; i++) begin
+      end_generate[i] = end_sum[i] & end_carry[i - 1];
+      end_propagate[i] = end_sum[i] | end_carry[i - 1];
+    end
+    for (int g = 0; g < 4; g++) begin
+      group_generate[g] = 1'b0;
+      for (int i = 3 * g; i < 3 * g + 3 && i < 11; i++) begin
+        group_generate[g] = end_generate[i] | (end_propagate[i] & group_generate[g]);
+      end
+    end
+    for (int g = 1; g < 4; g++) begin
+      group_propagate[g] = 1'b1;
+      for (int i = 3 * g; i < 3 * g + 3 && i < 11; i++) begin
+        group_propagate[g] = group_propagate[g] & end_propagate[i];
+      end
+    end
+  end
+
   assign newest_lost = |(held_select & newest_check_select);
-  assign newest_error = newest_idle || window_beyond(newest_offset, newest_count, newest_last_offset);
+  assign newest_error = newest_idle || end_carry[10] || group_generate[3]
+                        || (group_propagate[3] && (group_generate[2]
+                                                   || (group_propagate[2] && (group_generate[1]
+                                                                              || (group_propagate[1]
+                                                                                  && group_generate[0])))));
 
   // SHARED LOOKUP
   // Only the window in service reads the judgement view while it is in
   // service, and only the newest entry reads it while none is, so the two
-  // share one lookup.
+  // share one lookup. The select is one gate after registers.
   logic [15:0] view_select;
   logic        view_complete;
   logic [11:0] view_bound;
-
-  assign view_select = view_in_service ? window_slot : newest_select;
 
   always_comb begin
     view_complete = 1'b0;
     view_bound = '0;
     for (int k = 0; k < 16; k++) begin
+      view_select[k] = (view_window & window_slot[k]) | (view_newest & newest_select[k]);
       view_complete = view_complete | (view_select[k] & judge_complete[k]);
       view_bound = view_bound | ({12{view_select[k]}} & {judge_row[k], judge_bank[k]});
     end
@@ -506,51 +544,54 @@ module capbuf_sequencer #(
   logic             newest_enters;
   logic [DEPTH-1:0] field_select;
 
-  assign any_passed = |select_passed;
+  // The oldest servable entry always passes, so any servable entry means one
+  // passed.
+  assign any_passed = |servable;
   assign newest_any = |newest;
   assign newest_enters = newest_any && (newest_servable || newest_error);
   assign field_select = any_passed ? select_passed : newest;
   assign select = any_passed ? select_passed : newest & {DEPTH{newest_servable || newest_error}};
   assign enter = !in_service && (any_passed || newest_enters);
 
-  logic        selected_doomed;
-  logic        selected_asks;
-  logic        selected_stream;
-  logic [15:0] selected_slot;
-  logic [3:0]  selected_id;
-  logic [10:0] selected_count;
-  logic [2:0]  selected_bank;
-  logic        selected_carry;
-  logic        selected_second_carry;
-  logic [8:0]  selected_row_base;        // row offset of the request
-  logic [BANKS-1:0] selected_bank_select;
-  logic [2:0]  selected_second_bank;
-  logic        queued_doomed;
-  logic        queued_asks;
-  logic        queued_stream;
-  logic [2:0]  queued_bank;
-  logic        queued_carry;
-  logic        queued_second_carry;
+  logic                   selected_doomed;
+  logic                   selected_stream;
+  logic [3:0]             selected_slot_number;
+  logic [3:0]             queued_slot_number;
+  logic [3:0]             newest_slot_number;
+  logic [15:0]            selected_slot;
+  logic [3:0]             selected_id;
+  logic [10:0]            selected_count;
+  logic [2:0]             selected_bank;
+  logic                   selected_carry;
+  logic                   selected_second_carry;
+  logic [8:0]             selected_row_base;     // row offset of the request
+  logic [2:0]             selected_second_bank;
+  logic [7:0]             selected_base_row;
+  logic                   queued_doomed;
+  logic                   queued_stream;
+  logic [2:0]             queued_bank;
+  logic                   queued_carry;
+  logic                   queued_second_carry;
 
   always_comb begin
     queued_doomed = 1'b0;
-    queued_asks = 1'b0;
     queued_stream = 1'b0;
     queued_bank = '0;
     queued_carry = 1'b0;
     queued_second_carry = 1'b0;
-    selected_slot = '0;
+    queued_slot_number = '0;
+    newest_slot_number = '0;
     selected_id = '0;
     selected_count = '0;
     selected_row_base = '0;
     for (int i = 0; i < DEPTH; i++) begin
       queued_doomed = queued_doomed | (select_passed[i] & entry_doomed[i]);
-      queued_asks = queued_asks | (select_passed[i] & entry_asks[i]);
       queued_stream = queued_stream | (select_passed[i] & entry_stream[i]);
       queued_bank = queued_bank | ({3{select_passed[i]}} & entry_first_bank[i]);
       queued_carry = queued_carry | (select_passed[i] & entry_carry[i]);
       queued_second_carry = queued_second_carry | (select_passed[i] & entry_second_carry[i]);
-      selected_slot = selected_slot | ({16{field_select[i]}} & entry_slot[i]);
+      queued_slot_number = queued_slot_number | ({4{select_passed[i]}} & entry_slot_number[i]);
+      newest_slot_number = newest_slot_number | ({4{newest[i]}} & entry_slot_number[i]);
       selected_id = selected_id | ({4{field_select[i]}} & entry_id[i]);
       selected_count = selected_count | ({11{field_select[i]}} & entry_count[i]);
       selected_row_base = selected_row_base | ({9{field_select[i]}} & entry_row_offset[i]);
@@ -558,167 +599,289 @@ module capbuf_sequencer #(
 
     if (any_passed) begin
       selected_doomed = queued_doomed;
-      selected_asks = queued_asks;
       selected_stream = queued_stream;
       selected_bank = queued_bank;
       selected_carry = queued_carry;
       selected_second_carry = queued_second_carry;
     end else begin
       selected_doomed = newest_any && newest_doomed;
-      selected_asks = newest_any && newest_asks;
       selected_stream = newest_any && newest_stream;
       selected_bank = {3{newest_any}} & newest_first_bank;
       selected_carry = newest_any && newest_carry;
       selected_second_carry = newest_any && (newest_carry || newest_first_bank == LAST_BANK);
     end
 
-    selected_bank_select = bank_select(selected_bank);
-    selected_second_bank = selected_bank == LAST_BANK ? 3'd0 : selected_bank + 3'd1;
+    selected_second_bank = bank_after(selected_bank);
+
+    // The slot takes its own select, off the fields' wide one, because the
+    // base row lookup follows it.
+    selected_slot_number = any_passed ? queued_slot_number : newest_slot_number;
+    for (int k = 0; k < 16; k++) begin
+      selected_slot[k] = selected_slot_number == 4'(k);
+    end
+    selected_base_row = slot_base_row[selected_slot_number];
   end
 
   // BEAT REGISTER
-  // The rows of the beat and of the next beat, counted from the base row, are
-  // held as one row offset with a carry for each, so that neither the entry
-  // into service nor the compares wait for an increment.
+  // The beat registers hold the window as it stood before the last edge's
+  // grant, and a flag says whether that grant came, so that the grant itself
+  // loads none of them. The current beat is then the held beat, or the one
+  // after it. The held beat and the two after it are kept as banks with a row
+  // carry each over one row offset, so that no increment waits for the flag.
+  // The first edge in service moves the held beat's carry into the row
+  // offset, so that no later carry exceeds one. The base row is taken into a
+  // register as the window enters service. It is fixed by then, because a
+  // window asks only once its slot has started, and an arm makes it lost
+  // first.
   logic        window_doomed;
   logic        window_stream;
   logic [3:0]  window_id;
-  logic [10:0] remain;                    // beats after the current one
-  logic        last_now;
-  logic        last_following;
+  logic [7:0]  window_base_row;
+  logic        error_issue;
+  logic        step;                      // granted at the last edge
+  logic        step_state;                // copy for the register updates
   logic [8:0]  row_base;
-  logic        beat_carry;                // the beat is in the row after row_base
+  logic        beat_carry;                // the held beat is in the row after row_base
   logic [2:0]  beat_bank;
   logic        next_carry;
   logic [2:0]  next_bank;
-  logic        error_issue;
-  logic [4:0]  credits;
+  logic        third_carry;
+  logic [2:0]  third_bank;
+  logic [10:0] remain;                    // beats after the held one
+  logic        last_held;                 // remain is 0
+  logic        last_second;               // remain is 1
+  logic        last_third;                // remain is 2
+  logic [4:0]  credits_held;              // credits before the last edge's issue
 
-  logic        next_wrap;
-  logic [2:0]  following_bank;
+  logic        current_carry;
+  logic [2:0]  current_bank;
+  logic        upcoming_carry;
+  logic [2:0]  upcoming_bank;
+  logic        last_now;
   logic [8:0]  row_base_above;
-  logic [8:0]  following_row_base;
 
-  assign next_wrap = next_bank == LAST_BANK;
-  assign following_bank = next_wrap ? 3'd0 : next_bank + 3'd1;
+  assign current_carry = step ? next_carry : beat_carry;
+  assign current_bank = step ? next_bank : beat_bank;
+  assign upcoming_carry = step ? third_carry : next_carry;
+  assign upcoming_bank = step ? third_bank : next_bank;
+  assign last_now = step ? last_second : last_held;
   assign row_base_above = row_base + 9'd1;
-  assign following_row_base = next_carry ? row_base_above : row_base;
+
+  assign beat_row = row_sum(window_base_row, row_base[7:0], current_carry);
+
+  logic        advance;
+  logic        third_source_carry;
+  logic [2:0]  third_source_bank;
+
+  assign advance = in_service && step_state;
+  assign third_source_carry = advance ? third_carry && !next_carry : next_carry && !beat_carry;
+  assign third_source_bank = advance ? third_bank : next_bank;
+
+  always_ff @(posedge clk_core) begin
+    third_carry <= third_source_carry || third_source_bank == LAST_BANK;
+    third_bank <= bank_after(third_source_bank);
+    if (!in_service) begin
+      row_base <= selected_row_base;
+      beat_carry <= selected_carry;
+      beat_bank <= selected_bank;
+      next_carry <= selected_second_carry;
+      next_bank <= selected_second_bank;
+      remain <= selected_count;
+      last_held <= selected_count == 11'd0;
+      last_second <= selected_count == 11'd1;
+      last_third <= selected_count == 11'd2;
+    end else if (step_state) begin
+      row_base <= next_carry ? row_base_above : row_base;
+      beat_carry <= 1'b0;
+      beat_bank <= next_bank;
+      next_carry <= third_carry && !next_carry;
+      next_bank <= third_bank;
+      remain <= remain - 11'd1;
+      last_held <= last_second;
+      last_second <= last_third;
+      last_third <= remain == 11'd3;
+    end else begin
+      row_base <= beat_carry ? row_base_above : row_base;
+      beat_carry <= 1'b0;
+      next_carry <= next_carry && !beat_carry;
+    end
+  end
 
   // EARLY CHECK
   // Eligibility for the grant at G + 1 is computed during the cycle before G
   // for both outcomes of the grant at G, from the judgement view, the write
   // schedule and the credit count that will hold at G + 1. The grant only
-  // selects between them.
+  // selects between them. The row offset is compared with the bound's row
+  // once as it is and once plus one, and each beat's carry picks a result.
   logic        window_complete;
-  logic [11:0] window_bound;
+  logic [8:0]  bound_row;
+  logic [2:0]  bound_bank;
   logic        window_hit;
+  logic        row_below;
+  logic        row_equal;
+  logic        above_below;
+  logic        above_equal;
+  logic        current_bank_below;
+  logic        upcoming_bank_below;
   logic        beyond_now;
   logic        beyond_next;
   logic        lost_now;
   logic        lost_next;
   logic        grantable_now;
   logic        grantable_next;
-  logic        blocked_now;
-  logic        blocked_next;
-  logic        credit_kept;
-  logic        credit_spent;
+  (* keep *) logic credits_nonzero;       // the credit checks without the pin, which joins them last
+  (* keep *) logic credits_plural;
 
   assign window_complete = view_complete;
-  assign window_bound = view_bound;
+  assign bound_row = view_bound[11:3];
+  assign bound_bank = view_bound[2:0];
 
-  // The row of the beat goes to the allocator only with a grant, so it is
-  // formed from the base row here rather than registered. The base cannot
-  // change while the window asks, because an arm makes the window lost first.
-  logic [7:0]  window_base_row;
+  // The rows are compared over groups of three bits, and the hit over groups
+  // of four slots. Keep holds the groups, which synthesis would otherwise fold
+  // into chains.
+  (* keep *) logic [2:0] row_group_below;
+  (* keep *) logic [2:0] row_group_equal;
+  (* keep *) logic [2:0] above_group_below;
+  (* keep *) logic [2:0] above_group_equal;
+  (* keep *) logic [3:0] window_hit_part;
 
   always_comb begin
-    window_base_row = '0;
-    for (int k = 0; k < 16; k++) begin
-      window_base_row = window_base_row | ({8{window_slot[k]}} & slot_base_row[k]);
+    for (int g = 0; g < 3; g++) begin
+      row_group_below[g] = row_base[3 * g +: 3] < bound_row[3 * g +: 3];
+      row_group_equal[g] = row_base[3 * g +: 3] == bound_row[3 * g +: 3];
+      above_group_below[g] = row_base_above[3 * g +: 3] < bound_row[3 * g +: 3];
+      above_group_equal[g] = row_base_above[3 * g +: 3] == bound_row[3 * g +: 3];
+    end
+    for (int p = 0; p < 4; p++) begin
+      window_hit_part[p] = |(command_select[4 * p +: 4] & window_slot[4 * p +: 4]);
     end
   end
 
-  assign beat_row = row_sum(window_base_row, row_base[7:0], beat_carry);
-
-  assign window_hit = |(command_select & window_slot);
-  assign beyond_now = first_beat_below(row_base, {beat_carry, beat_bank}, window_bound);
-  assign beyond_next = first_beat_below(row_base, {next_carry, next_bank}, window_bound);
+  assign window_hit = |window_hit_part;
+  assign row_below = row_group_below[2] || (row_group_equal[2] && (row_group_below[1]
+                                                                   || (row_group_equal[1] && row_group_below[0])));
+  assign row_equal = &row_group_equal;
+  assign above_below = above_group_below[2] || (above_group_equal[2] && (above_group_below[1]
+                                                                         || (above_group_equal[1]
+                                                                             && above_group_below[0])));
+  assign above_equal = &above_group_equal;
+  assign current_bank_below = current_bank < bound_bank;
+  assign upcoming_bank_below = upcoming_bank < bound_bank;
+  assign beyond_now = current_carry ? above_below || (above_equal && current_bank_below)
+                                    : row_below || (row_equal && current_bank_below);
+  assign beyond_next = upcoming_carry ? above_below || (above_equal && upcoming_bank_below)
+                                      : row_below || (row_equal && upcoming_bank_below);
   assign lost_now = window_doomed || window_hit || (window_complete && beyond_now);
   assign lost_next = window_doomed || window_hit || (window_complete && beyond_next);
   assign grantable_now = window_complete && !beyond_now;
   assign grantable_next = window_complete && !beyond_next;
-  assign blocked_now = window_stream ? written_one[beat_bank] : written_zero[beat_bank];
-  assign blocked_next = window_stream ? written_one[next_bank] : written_zero[next_bank];
-  assign credit_kept = credits != 5'd0 || credit;
-  assign credit_spent = credits > 5'd1 || credit;
+  assign credits_nonzero = issue_valid ? credits_held > 5'd1 : credits_held != 5'd0;
+  assign credits_plural = issue_valid ? credits_held > 5'd2 : credits_held > 5'd1;
 
-  logic        hold_in_service;
-  logic        hold_ask;
-  logic        hold_error;
-  logic        hold_stream;
-  logic        advance_ask;
-  logic        advance_error;
-  logic [1:0]  hold_ask_stream;
-  logic [1:0]  advance_ask_stream;
+  // The checks leave out the credit pin, which arrives late and joins them
+  // only in front of the registers. Keep holds that order in synthesis.
+  (* keep *) logic hold_in_service;
+  (* keep *) logic hold_error;
+  (* keep *) logic window_ask;            // in service and not granted, asks for the current beat
+  (* keep *) logic advance_ask;
+  (* keep *) logic advance_error;
 
   always_comb begin
     if (in_service) begin
       hold_in_service = !error_issue;
-      hold_ask = !error_issue && !lost_now && grantable_now && credit_kept && !blocked_now;
-      hold_error = !error_issue && lost_now && credit_kept;
-      hold_stream = window_stream;
+      hold_error = !error_issue && lost_now;
     end else begin
       hold_in_service = enter;
-      hold_ask = enter && selected_asks && credit_kept;
-      hold_error = enter && selected_doomed && credit_kept;
-      hold_stream = selected_stream;
+      hold_error = enter && selected_doomed;
     end
-    advance_ask = !last_now && !lost_next && grantable_next && credit_spent && !blocked_next;
-    advance_error = !last_now && lost_next && credit_spent;
-    hold_ask_stream = {hold_ask && hold_stream, hold_ask && !hold_stream};
-    advance_ask_stream = {advance_ask && window_stream, advance_ask && !window_stream};
+    window_ask = !error_issue && !lost_now && grantable_now;
+    advance_ask = !last_now && !lost_next && grantable_next;
+    advance_error = !last_now && lost_next;
   end
 
   // GRANT LOOP END
-  // Both next states of the loop registers are formed before the grant
-  // arrives, and kept as wires so that the grant drives a single select into
-  // each register. The beat fields load while no window is in service, and
-  // are read only while one is. The shared lookup takes its own copy of the
-  // service flag, because the flag steers about a hundred other loads. Keep
-  // stops synthesis from merging the copy.
-  localparam int STATE_BITS = 5 + BANKS;
-  localparam int BEAT_BITS = 30;
+  // The requests are registered for both outcomes of the grant at the coming
+  // edge, and the allocator selects between them after the edge with its own
+  // registered copy of that grant, so that the grant itself loads only the
+  // service state and its copies. The credit checks are registered beside the
+  // requests and joined to them in the allocator, so that the credit pin
+  // loads a few registers only. A written target drops both requests. The
+  // shared lookup takes its own copies of the service flag, because the flag
+  // steers about a hundred other loads. Keep stops synthesis from merging the
+  // copies.
+  (* keep *) logic       credit_kept;
+  (* keep *) logic       credit_spent;
+  logic [1:0]            advance_stream;
+  logic [BANKS-1:0]      advance_bank;
+  (* keep *) logic [1:0] window_stream_ask;   // asks for the current beat, per stream
+  logic [BANKS-1:0]      window_bank;
+  (* keep *) logic [1:0] queued_stream_ask;   // the oldest servable entry enters and asks
+  logic [BANKS-1:0]      queued_bank_select;
+  (* keep *) logic [1:0] newest_stream_ask;   // the newest entry enters and asks
+  logic [BANKS-1:0]      newest_bank_select;
 
-  (* keep *) logic [STATE_BITS-1:0] state_granted;    // {in_service twice, ask_stream, ask_bank, error_issue}
+  assign credit_kept = credits_nonzero || credit;
+  assign credit_spent = credits_plural || credit;
+
+  // A window enters service from the queue or as the newest entry, each with
+  // its own target, and every late check passes an AND and an AND-OR before
+  // its register. Keep holds the per-stream terms, so that synthesis does not
+  // spread the checks over the per-target logic.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      advance_stream[s] = advance_ask && window_stream == 1'(s);
+      window_stream_ask[s] = in_service && window_ask && window_stream == 1'(s);
+      queued_stream_ask[s] = !in_service && any_passed && !queued_doomed && queued_stream == 1'(s);
+      newest_stream_ask[s] = !in_service && !any_passed && newest_enters && !newest_doomed
+                             && newest_stream == 1'(s);
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      advance_bank[b] = upcoming_bank == 3'(b);
+      window_bank[b] = current_bank == 3'(b);
+      queued_bank_select[b] = queued_bank == 3'(b);
+      newest_bank_select[b] = newest_first_bank == 3'(b);
+    end
+  end
+
+  logic [BANKS-1:0][1:0] advance_next;
+  logic [BANKS-1:0][1:0] hold_next;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_request
+    for (genvar s = 0; s < 2; s++) begin : g_stream
+      assign advance_next[b][s] = !rst && !written_target[b][s] && advance_stream[s] && advance_bank[b];
+      assign hold_next[b][s] = !rst && !written_target[b][s]
+                               && ((window_stream_ask[s] && window_bank[b])
+                                   || (queued_stream_ask[s] && queued_bank_select[b])
+                                   || (newest_stream_ask[s] && newest_bank_select[b]));
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    ask_advance <= advance_next;
+    ask_hold <= hold_next;
+    credit_advance <= credit_spent;
+    credit_hold <= credit_kept;
+  end
+
+  localparam int STATE_BITS = 6;
+
+  (* keep *) logic [STATE_BITS-1:0] state_granted;   // {in_service, view copies, error_issue, step copies}
   (* keep *) logic [STATE_BITS-1:0] state_held;
-  (* keep *) logic [BEAT_BITS-1:0]  beat_granted;     // {row_base, beat and next carry and bank, remain, last}
-  (* keep *) logic [BEAT_BITS-1:0]  beat_held;
 
   always_comb begin
     if (rst) begin
-      state_granted = '0;
-      state_held = '0;
+      state_granted = 6'b001000;
+      state_held = 6'b001000;
     end else begin
-      state_granted = {!last_now, !last_now, advance_ask_stream, bank_select(next_bank), advance_error};
-      state_held = {hold_in_service, hold_in_service, hold_ask_stream, in_service ? ask_bank : selected_bank_select,
-                    hold_error};
-    end
-
-    beat_granted = {following_row_base, 1'b0, next_bank, next_wrap, following_bank,
-                    remain - 11'd1, last_following, remain == 11'd2};
-    if (in_service) begin
-      beat_held = {row_base, beat_carry, beat_bank, next_carry, next_bank, remain, last_now, last_following};
-    end else begin
-      beat_held = {selected_row_base, selected_carry, selected_bank, selected_second_carry, selected_second_bank,
-                   selected_count, selected_count == 11'd0, selected_count == 11'd1};
+      state_granted = {!last_now, !last_now, last_now, advance_error && credit_spent, 2'b11};
+      state_held = {hold_in_service, hold_in_service, !hold_in_service, hold_error && credit_kept, 2'b00};
     end
   end
 
   (* keep *)
   always_ff @(posedge clk_core) begin
-    {in_service, view_in_service, ask_stream, ask_bank, error_issue} <= granted ? state_granted : state_held;
-    {row_base, beat_carry, beat_bank, next_carry, next_bank, remain, last_now, last_following}
-      <= granted ? beat_granted : beat_held;
+    {in_service, view_window, view_newest, error_issue, step, step_state}
+      <= granted ? state_granted : state_held;
   end
 
   always_ff @(posedge clk_core) begin
@@ -736,37 +899,35 @@ module capbuf_sequencer #(
       window_stream <= selected_stream;
       window_slot <= selected_slot;
       window_id <= selected_id;
+      window_base_row <= selected_base_row;
     end
   end
 
   // CREDITS AND ISSUE
-  // Both counts are formed before the grant arrives, which then only selects.
-  // They are kept as wires, so that synthesis does not fold the grant back
-  // into the count.
-  logic       spend;
+  // The count is held before the last edge's issue, so that the grant loads
+  // none of it, and the credit pin only selects between two counts. The issue
+  // fields come from registers, because the window does not change in the
+  // cycle after an issue.
   logic       refund;
-  (* keep *) logic [4:0] credits_kept;
-  (* keep *) logic [4:0] credits_spent;
+  logic [4:0] credits_now;
+  logic [4:0] credits_refunded;
 
-  assign spend = granted || error_issue;
-  assign refund = credit && credits != CREDITS;
-  assign credits_kept = credits + 5'(refund);
-  assign credits_spent = credits - 5'(!refund);
+  assign credits_now = issue_valid ? credits_held - 5'd1 : credits_held;
+  assign credits_refunded = issue_valid ? credits_held : credits_held + 5'd1;
+  assign refund = credit && (issue_valid || credits_held != CREDITS);
 
   always_ff @(posedge clk_core) begin
     if (rst) begin
-      credits <= CREDITS;
-      issue_valid <= 1'b0;
+      credits_held <= CREDITS;
       issue_error <= 1'b0;
-      issue_last <= 1'b0;
-      issue_id <= '0;
     end else begin
-      credits <= spend ? credits_spent : credits_kept;
-      issue_valid <= spend;
+      credits_held <= refund ? credits_refunded : credits_now;
       issue_error <= error_issue;
-      issue_last <= (granted && last_now) || error_issue;
-      issue_id <= spend ? window_id : 4'd0;
     end
   end
+
+  assign issue_valid = step || issue_error;
+  assign issue_last = (step && last_held) || issue_error;
+  assign issue_id = {4{issue_valid}} & window_id;
 
 endmodule

@@ -72,3 +72,91 @@ Not done
 - Placed timing with the B0 patch applied.
 - The spare cells for B0 in the cluster (at least 300 gates and 16 flops),
   which come after a placement that meets timing.
+
+Rework at the top's placement
+-----------------------------
+
+The fifth top placement (*Top A0, placement of the reworked read cluster*)
+left the grant loop at -349 ps between readers. Its worst path starts at a
+reader's ``ask_stream`` register (fanout 18, 209 ps), runs through eight
+levels of target match and round robin, an OR of the grants, 220 ps of wire
+buffers to the reader and an AND with fanout 12, and ends four levels later
+in ``remain``. The row into the allocator's ``read_row`` missed by 256 ps
+(slot lookup, then an 8-bit ripple add with fanout 16), the credit pins by
+152 ps and the request valid pins by up to 93 ps.
+
+We found two causes. The grant loaded about 55 registers in every reader,
+across the cluster. And synthesis, which sees no wires, folds arbiters,
+compares and wide ORs into chains, and takes every input pin as arriving at
+the clock edge, so the credit and request pins ended up deep in their cones.
+The rework keeps every cycle of the interface.
+
+- The sequencer holds the window as it stood before the last grant, beside a
+  registered copy of that grant. The held beat and the two after it are kept
+  as banks with row carries, and the count and credits are held before the
+  last issue. The grant loads only the service state.
+- The requests are registered one-hot per target for both outcomes of the
+  grant, with the two credit checks beside them. The allocator keeps its own
+  copy of each reader's grant and selects the request with it, so the loop
+  lies inside the allocator and the grant travels to the reader once.
+- The round robin forms its order from the pointer register alone, and the
+  OR of the grants and the pointer update are held as two-level trees.
+- The base row is registered as the window enters service, so the row into
+  ``read_row`` is one add from registers.
+- The credit pin feeds only the two credit checks, ``error_issue`` and the
+  count. A push needs the valid pin and registered terms only, and ready
+  comes from a register of its own.
+- The window check, the row compares and the command hits are built over
+  kept groups of three or four bits.
+
+Timing of the cluster alone in its fence (318 x 140 um), SS, 5% derates,
+33 ps uncertainty, placement parasitics, ideal clocks, repair_design only.
+Each figure is the median of placements at densities 0.43, 0.45 and 0.47.
+Between the three placements of one netlist, and between two syntheses of the
+same logic, single groups moved by up to 150 ps.
+
+============================================== ========= ========= =========
+Worst slack (ps)                               Before    A0 after  B0 after
+============================================== ========= ========= =========
+reader to reader, every path                   -368      -198      -194
+grant loop (requests, grant copy to loop regs) -41       +75       +64
+grant to the readers' registers                -32       +78       +64
+reader to ``read_row``                         -96       +21       +91
+into beat and next-beat registers              -65       -38       +133
+into eligibility registers, from a reader      -368      -198      -194
+credit pins to the readers                     +89       +175      +180
+request valid pins to the readers              +131      +271      +229
+reader to the ready pins (density 0.45)        +235      +284      +313
+cells of the cluster netlist                   47,643    48,674    49,939
+flops of the cluster netlist                   6,670     6,958     6,958
+============================================== ========= ========= =========
+
+The fifth top placement put the credit pins about 240 ps and the request
+pins about 225 ps further from the cluster than the fence does, which gives
+about -65 ps for the credit pins and +45 ps for the request valid pins at the
+top. The reader-to-ready path keeps an AND with ``request_enable`` and the
+top's AND with ``rst_core_n``, and comes to about 0 ps there. The path from
+``rst_core_n`` to ``rdreq7_ready`` (-55 ps) is wire from pin to pin.
+
+The rework adds 288 flops (a second request register per target, the third
+held beat, the base row, the credit checks, the grant copies and the
+registered ready) and about 1,000 cells in all. Two syntheses of the same
+logic differed by about 640 cells.
+
+The worst reader paths now run through the newest entry's window check and
+first-beat decode, the selection of the entering window into
+``window_base_row``, the command hit on the entering window and the view
+lookup into the requests (-190 to -250 ps). The scoreboard's paths into the
+readers' decode registers (-340 ps) are outside this rework. The B0 reserve
+is not met: the eligibility registers have no margin, and neither does the
+loop (+75 ps against 150 ps).
+
+The B0 patch was regenerated against the new sources and keeps its meaning
+exactly. Its changed lines are the same as before. B0 was timed at placement
+beside A0 for the first time (last column).
+
+Checked: bench, coverage and mutants of the top (one survivor, in the
+control unit), the B0 bench, the four-state check, and a co-simulation of the
+old and the new sequencer with random inputs (3.2 million cycles each for A0
+and B0, no mismatch). Not run: the top's placement with these sources,
+gate-level simulation, equivalence, the scan modes.

@@ -11,7 +11,7 @@
    localparam logic [9:0] INDEX_ID = 10'h000;
 --- a/rtl/capbuf_scoreboard.sv
 +++ b/rtl/capbuf_scoreboard.sv
-@@ -461,14 +461,19 @@
+@@ -469,14 +469,19 @@
      // merging the copies.
      logic [8:0] bound_row_next;
      logic [2:0] bound_bank_next;
@@ -25,15 +25,16 @@
 -      end else begin
 +      end else if (complete_after) begin
          bound_row_next = {count_row_next[9], count_row_next[7:0] & {8{count_row_next[8]}}};
+-      end
+-      if (count_row_next[9] || count_row_next[8]) begin
 +      end else begin
 +        bound_row_next = count_row_next[8:0];
-       end
--      if (count_row_next[9] || count_row_next[8]) begin
++      end
 +      if (complete_after && (count_row_next[9] || count_row_next[8])) begin
          bound_bank_next = count_last ? 3'd0 : count_bank_q + 3'd1;
        end else begin
          bound_bank_next = '0;
-@@ -536,9 +541,11 @@
+@@ -544,9 +549,11 @@
    // a sequencer can register its own lookups of the view a cycle ahead.
    //
    // A sequencer compares the position of its beat counted from the base row,
@@ -50,7 +51,7 @@
    // write bank while the slot counts, so that no lookup waits for the write
 --- a/rtl/capbuf_sequencer.sv
 +++ b/rtl/capbuf_sequencer.sv
-@@ -457,7 +457,7 @@
+@@ -495,7 +495,7 @@
      assign entry_stream[i] = stream_q;
      assign blocked = stream_q ? written_one[bank_q] : written_zero[bank_q];
  
@@ -59,7 +60,7 @@
  
      // A command pulse now acts after the selection but before the first grant.
      assign entry_doomed[i] = entry_error[i] || entry_lost[i] || entry_hit[i] || (complete_q && beyond_q);
-@@ -510,7 +510,7 @@
+@@ -548,7 +548,7 @@
  
    assign newest_complete = view_complete;
    assign newest_hit = |(command_select & newest_check_select);
@@ -68,14 +69,14 @@
    assign newest_doomed = newest_error || newest_lost || newest_hit || (newest_complete && newest_beyond);
    assign newest_blocked = newest_stream ? written_one[newest_first_bank] : written_zero[newest_first_bank];
    assign newest_asks = !newest_doomed && !newest_blocked;
-@@ -664,8 +664,8 @@
-   assign beyond_next = first_beat_below(row_base, {next_carry, next_bank}, window_bound);
+@@ -792,8 +792,8 @@
+                                       : row_below || (row_equal && upcoming_bank_below);
    assign lost_now = window_doomed || window_hit || (window_complete && beyond_now);
    assign lost_next = window_doomed || window_hit || (window_complete && beyond_next);
 -  assign grantable_now = window_complete && !beyond_now;
 -  assign grantable_next = window_complete && !beyond_next;
 +  assign grantable_now = window_complete != beyond_now;
 +  assign grantable_next = window_complete != beyond_next;
-   assign blocked_now = window_stream ? written_one[beat_bank] : written_zero[beat_bank];
-   assign blocked_next = window_stream ? written_one[next_bank] : written_zero[next_bank];
-   assign credit_kept = credits != 5'd0 || credit;
+   assign credits_nonzero = issue_valid ? credits_held > 5'd1 : credits_held != 5'd0;
+   assign credits_plural = issue_valid ? credits_held > 5'd2 : credits_held > 5'd1;
+ 

@@ -15,6 +15,7 @@
     "build/b0/rtl/capbuf_read_cluster.sv",
     "build/b0/rtl/capbuf_lane_link.sv",
     "build/b0/rtl/capbuf_lane_combiner.sv",
+    "build/b0/rtl/capbuf_scan_gate.sv",
     "build/b0/rtl/capbuf_ahb_slave.sv",
     "build/b0/rtl/capbuf_control.sv",
     "build/b0/rtl/capbuf.sv"

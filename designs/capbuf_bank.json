@@ -34,6 +34,7 @@
       "rtl/capbuf_read_cluster.sv",
       "rtl/capbuf_lane_link.sv",
       "rtl/capbuf_lane_combiner.sv",
+      "rtl/capbuf_scan_gate.sv",
       "rtl/capbuf.sv",
       "tb/capbuf_tb.sv"
     ],

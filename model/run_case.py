@@ -16,6 +16,7 @@ class Case:
     name: str = ""
     revision_only: str = None
     arms: list = field(default_factory=list)  # (slot, stream, tag, start_ts, length)
+    rearms: list = field(default_factory=list)  # (edge, done, slot, stream, tag, start_ts, length)
     bursts: list = field(default_factory=list)  # (stream, first_edge, beats, tag, ts0)
     requests: list = field(default_factory=lambda: [[] for _ in range(READERS)])
     delays: dict = field(default_factory=dict)
@@ -52,6 +53,10 @@ def parse_case(text, name=""):
         elif keyword == "arm":
             slot, stream, tag, start_ts, length = values
             case.arms.append((int(slot), int(stream), int(tag), int(start_ts, 16), int(length)))
+        elif keyword == "rearm":
+            edge, done, slot, stream, tag, start_ts, length = values
+            case.rearms.append((int(edge), int(done), int(slot), int(stream), int(tag), int(start_ts, 16),
+                                int(length)))
         elif keyword == "burst":
             stream, first, beats, tag, ts0 = values
             case.bursts.append((int(stream), int(first), int(beats), int(tag), int(ts0, 16)))
@@ -75,12 +80,19 @@ def read_case(path):
     return parse_case(path.read_text(), path.name.removesuffix(".case"))
 
 
-def run(case, revision, banks=8, commands=()):
-    """Run a case; commands are extra (method, edge, arguments) slot commands, such as re-arms."""
+def run(case, revision, banks=8, commands=(), rearm_late=False):
+    """Run a case; commands are extra (method, edge, arguments) slot commands, such as re-arms.
+
+    The testbench gives a case's rearm line over AHB, so it can act anywhere from its start edge
+    to its done edge. The model acts on it before the start edge, or with rearm_late before the
+    edge after the done edge."""
     model = CapbufModel(revision, banks)
     for arm in case.arms:
         if not model.arm(*arm):
             raise ValueError(f"{case.name}: arm {arm} is refused")
+    for edge, done, *arm in case.rearms:
+        if not model.arm(*arm, edge=done + 1 if rearm_late else edge):
+            raise ValueError(f"{case.name}: arm {arm} at edge {edge} is refused")
     for method, edge, arguments in commands:
         getattr(model, method)(*arguments, edge=edge)
 

@@ -2065,6 +2065,8 @@ module capbuf_tb;
       bit          b0_only;
       int          arms [$][5];
       logic [63:0] arm_starts [$];
+      int          rearms [$][6];
+      logic [63:0] rearm_starts [$];
       int          case_bursts [$][4];
       logic [63:0] burst_ts [$];
       int          case_requests [$][6];
@@ -2097,6 +2099,11 @@ module capbuf_tb;
           items = $sscanf(line, "%s %d %d %d %h %d", keyword, values[0], values[1], values[2], ts, values[3]);
           arms.push_back('{values[0], values[1], values[2], values[3], 0});
           arm_starts.push_back(ts);
+        end else if (keyword == "rearm") begin
+          items = $sscanf(line, "%s %d %d %d %d %d %h %d", keyword, values[0], values[1], values[2], values[3], values[4],
+                          ts, values[5]);
+          rearms.push_back('{values[0], values[1], values[2], values[3], values[4], values[5]});
+          rearm_starts.push_back(ts);
         end else if (keyword == "burst") begin
           items = $sscanf(line, "%s %d %d %d %d %h", keyword, values[0], values[1], values[2], values[3], ts);
           case_bursts.push_back('{values[0], values[1], values[2], values[3]});
@@ -2169,7 +2176,18 @@ module capbuf_tb;
         hold_to[case_holds[i][0]].push_back(trace_base + case_holds[i][2]);
       end
       trace_on = 1'b1;
-      wait_until_edge(trace_base + last_edge);
+
+      // An arm during the case must have acted by its done edge, because the traces hold for any edge up to it.
+      fork
+        for (int i = 0; i < rearms.size(); i++) begin
+          wait_until_edge(trace_base + rearms[i][0]);
+          arm_slot(rearms[i][2], rearms[i][3], 8'(rearms[i][4]), rearm_starts[i], rearms[i][5]);
+          if (core_edges > trace_base + rearms[i][1])
+            fail($sformatf("case %s: arm of slot %0d ended at case edge %0d, after its done edge %0d", name, rearms[i][2],
+                           core_edges - trace_base, rearms[i][1]));
+        end
+        wait_until_edge(trace_base + last_edge);
+      join
       trace_on = 1'b0;
 
       missing = 0;

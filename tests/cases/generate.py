@@ -11,7 +11,9 @@ from run_case import format_figures, measure_figures, parse_case, run, trace_lin
 
 REVISIONS = ("A0", "B0")
 SEED = 2024
-LAST_EDGES = {"round_robin": 12000, "lost_beat_bounds": 5000, "lost_beat_bounds_swapped": 5000}
+LAST_EDGES = {"round_robin": 12000, "lost_beat_bounds": 5000, "lost_beat_bounds_swapped": 5000,
+              "rearm_count_limit": 7000, "rearm_count_limit_swapped": 7000}
+REARM_EDGES = 100   # an arm over AHB takes about 45 edges
 
 
 class CaseText:
@@ -21,6 +23,11 @@ class CaseText:
 
     def arm(self, slot, stream, tag, start_ts, length):
         self.lines.append(f"arm {slot} {stream} {tag} {start_ts:x} {length}")
+
+    def rearm(self, edge, slot, stream, tag, start_ts, length):
+        done = edge + REARM_EDGES
+        self.lines.append(f"rearm {edge} {done} {slot} {stream} {tag} {start_ts:x} {length}")
+        return done
 
     def burst(self, stream, first_edge, beats, tag, ts0):
         self.lines.append(f"burst {stream} {first_edge} {beats} {tag} {ts0:x}")
@@ -35,7 +42,7 @@ class CaseText:
         self.lines.append(f"hold {reader} {first_edge} {last_edge}")
 
     def text(self, last_edge):
-        order = ("arm", "burst", "request", "credit", "hold")
+        order = ("arm", "rearm", "burst", "request", "credit", "hold")
         lines = sorted(self.lines, key=lambda line: order.index(line.split(" ")[0]))
         return "\n".join(lines + [f"end {last_edge}"]) + "\n"
 
@@ -374,6 +381,54 @@ def window_bounds(rng):
     return case
 
 
+def rearm_count_limit(name, writer, saturated, rng):
+    case = CaseText(name)
+
+    # Per stream, the saturated slot starts at beat 0 and six test slots 64 beats later, and the writer slot
+    # keeps the stream written from beat 2,111 to 4,158. The test slots then hold 4,095 beats, one short of
+    # saturation, and the saturated slot has seen 63 beats beyond it.
+    tested = [slot for slot in range(8) if slot not in (writer, saturated)]
+    for stream in range(2):
+        ts0 = 0xA0000 + 0x10000 * stream
+        case.arm(8 * stream + saturated, stream, 1, ts0, 2048)
+        for slot in tested:
+            case.arm(8 * stream + slot, stream, 1, ts0 + 64, 2048)
+        case.arm(8 * stream + writer, stream, 1, ts0 + 2111, 2048)
+        case.burst(stream, 0, 4159, 1, ts0)
+
+    # Every slot but the writers is armed again for a short capture once the streams are quiet, one arm at a
+    # time over AHB. Each test slot's arm meets the count from which the saturation flag is formed, so a flag
+    # that the arm left set would give the window below early grants in B0.
+    lengths = (1, 8, 9, 40, 64, 100, 24)
+    rearmed = {}
+    edge = 4170
+    for stream in range(2):
+        ts0 = 0xC0000 + 0x10000 * stream
+        for slot, length in zip(tested + [saturated], lengths):
+            edge = case.rearm(edge, 8 * stream + slot, stream, 2, ts0, length) + 1
+            rearmed[8 * stream + slot] = length
+    armed = edge
+
+    # A window on each armed slot, taken before its capture starts, then on every reader a window on the
+    # complete captures, one that ends on the last offset and one that ends beyond it.
+    for index, (slot, length) in enumerate(sorted(rearmed.items())):
+        offset = rng.randrange(length)
+        case.request(index % READERS, armed, slot, offset, rng.randrange(length - offset), 1 + index // READERS)
+    for stream in range(2):
+        case.burst(stream, armed + 30 + 4 * stream, 128, 2, 0xC0000 + 0x10000 * stream)
+    slots = sorted(rearmed)
+    for reader in range(READERS):
+        slot = rng.choice(slots)
+        count = rng.randrange(rearmed[slot])
+        case.request(reader, armed + 200, slot, rng.randrange(rearmed[slot] - count), count, 3)
+        slot = rng.choice(slots)
+        count = rng.randrange(min(rearmed[slot], 8))
+        case.request(reader, armed + 200, slot, rearmed[slot] - 1 - count, count, 4)
+        slot = rng.choice(slots)
+        case.request(reader, armed + 200, slot, rearmed[slot] - reader % 2, reader % 2, 5)
+    return case
+
+
 # CHECKS
 
 def check_windows(name, case_run):
@@ -394,6 +449,7 @@ def check_windows(name, case_run):
         if not beats[-1].error:
             assert len(data) == window.count + 1, f"{where}: beats missing"
         slot = model.slots[window.slot]
+        assert not data or window.generation == slot.generation, f"{where}: data of an earlier capture"
         log = model.write_log[slot.stream]
         for b in data:
             assert b.ts == log[slot.first_write + b.offset][1], f"{where}: offset {b.offset} data"
@@ -414,7 +470,9 @@ def main():
     rng = random.Random(SEED)
     builders = (basic, contention, out_of_order, errors, credits, early_read, workload, round_robin,
                 first_beat_bounds, lambda rng: lost_beat_bounds("lost_beat_bounds", 7),
-                lambda rng: lost_beat_bounds("lost_beat_bounds_swapped", 0), window_bounds)
+                lambda rng: lost_beat_bounds("lost_beat_bounds_swapped", 0), window_bounds,
+                lambda rng: rearm_count_limit("rearm_count_limit", 7, 6, rng),
+                lambda rng: rearm_count_limit("rearm_count_limit_swapped", 0, 1, rng))
     print("beats taken per lane 0 to 7 (all/error), then the workload figures")
     for builder in builders:
         case_text = builder(rng)
@@ -433,6 +491,9 @@ def main():
             case_run = run(case, revision)
             check_windows(name, case_run)
             traces[revision] = trace_lines(case_run)
+            if case.rearms:
+                late = trace_lines(run(case, revision, rearm_late=True))
+                assert late == traces[revision], f"{name} {revision}: the trace depends on when an arm acts"
             (CASES / f"{name}.{revision.lower()}.trace").write_text(
                 "".join(line + "\n" for line in traces[revision]))
 
@@ -456,6 +517,10 @@ def main():
                 error_beats = [sum(b.error for b in case_run.taken if b.lane == r) for r in range(READERS)]
                 assert error_beats == [33] * READERS, f"{name}: error beats per lane {error_beats}"
 
+        if name.startswith("rearm_count_limit"):
+            before = run(parse_case(case_text.text(case.rearms[0][0] - 1), name), "A0").model
+            counts = sorted(before.slots[slot].count for _, _, slot, *_ in case.rearms)
+            assert counts == [4095] * 12 + [4096] * 2, f"{name}: counts {counts} before the arms"
         if name == "early_read":
             assert traces["A0"] != traces["B0"], "early_read: A0 and B0 traces are equal"
     return 0

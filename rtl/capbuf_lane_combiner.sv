@@ -64,7 +64,6 @@ module capbuf_lane_combiner #(
 
   assign beat_valid = delayed_valid[DELAY-1];
   assign error_beat = beat_valid & delayed_error[DELAY-1];
-  assign data_beat = |bank_valid;
 
   // An issued data beat is served by exactly one bank, and an error beat by none.
   always @(posedge clk_core) begin
@@ -77,16 +76,19 @@ module capbuf_lane_combiner #(
   // register, so that an east-west cut of a strip carries one copy of the lane's 256 bits
   // (Top floorplan). The links are kit cells, because synthesis balanced a plain OR into trees
   // that gathered four banks' bits in one place, and merged kept links into 3-input gates.
-  logic [WEST_BANKS-1:0][255:0] west_chain;
-  logic [EAST_BANKS-1:0][255:0] east_chain;
+  // The banks' valid bits take the same chains as bit 256; gathered by a plain OR they ran
+  // across the row in one wire.
+  logic [WEST_BANKS-1:0][256:0] west_chain;
+  logic [EAST_BANKS-1:0][256:0] east_chain;
+  logic [256:0]                 chain_or;
 
-  assign west_chain[0] = bank_data[0];
-  assign east_chain[0] = bank_data[BANKS-1];
+  assign west_chain[0] = {bank_valid[0], bank_data[0]};
+  assign east_chain[0] = {bank_valid[BANKS-1], bank_data[BANKS-1]};
 
   for (genvar b = 1; b < WEST_BANKS; b++) begin : gen_west_chain
     capbuf_lane_link u_link (
       .chain_in  (west_chain[b-1]),
-      .bank_in   (bank_data[b]),
+      .bank_in   ({bank_valid[b], bank_data[b]}),
       .chain_out (west_chain[b])
     );
   end
@@ -94,12 +96,14 @@ module capbuf_lane_combiner #(
   for (genvar b = 1; b < EAST_BANKS; b++) begin : gen_east_chain
     capbuf_lane_link u_link (
       .chain_in  (east_chain[b-1]),
-      .bank_in   (bank_data[BANKS-1-b]),
+      .bank_in   ({bank_valid[BANKS-1-b], bank_data[BANKS-1-b]}),
       .chain_out (east_chain[b])
     );
   end
 
-  assign data_or = west_chain[WEST_BANKS-1] | east_chain[EAST_BANKS-1];
+  assign chain_or = west_chain[WEST_BANKS-1] | east_chain[EAST_BANKS-1];
+  assign data_or = chain_or[255:0];
+  assign data_beat = chain_or[256];
 
   // OUTPUT REGISTER
   always_ff @(posedge clk_core) begin

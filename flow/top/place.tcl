@@ -390,12 +390,16 @@ foreach group [$block getGroups] {
 detailed_placement
 
 # SETUP REPAIR
-# Sizing and buffering on the legal placement, with ideal clocks. Four passes over the worst fifth of the
-# failing endpoints took the placement from -413 to -129 ps in half a minute (786 cells to LVT, 225 sized
-# up); ten passes over half of them ended worse (-791 ps on a lane valid wire that a repair buffer
-# stretched across the row), so repair stays short here and the tree stage repairs with the clocks built.
+# Sizing and buffering on the legal placement, with ideal clocks, in two short rounds, each legalized:
+# four passes over the worst fifth of the failing endpoints, then six over half of them. The first round
+# took the placement from -413 to -129 ps in half a minute (786 cells to LVT, 225 sized up). A single
+# round of ten passes over half of them ended worse, on a lane valid wire that a repair buffer stretched
+# across the row, before the valid bits took the lane chains.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 4
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 50 -max_passes 6
 detailed_placement
 check_placement -verbose
 write_db build/top/place.odb

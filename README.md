@@ -16,27 +16,30 @@ diagonal stripes are the lane links, dealt row by row) is in
 
 The design is **not signed off**. The bank partition passed its full
 sign-off (`signoff run signoff/capbuf_bank.toml`: SIGNOFF PASS, 27 checks,
-runs/bank_a0_signoff3.rst). The top level is placed, scan-stitched, has its
-clock tree, and is routed with no router or antenna violation and streamed
-to GDS (fourth pass, runs/top_a0_place4.rst and runs/top_a0_route2.rst). It
-misses timing: setup by 858 ps at SS and hold by 158 ps on the final
-parasitics, with 13,723 slew violations, because repair after global route
-was skipped. Its first sign-off run (every check but drc) passes lock,
-design, bench, coverage, mutants, gatesim, placement, macros, grid, antenna,
-power, parasitics, corners, sdc, constrained and exceptions; the misses
-(timing, slew, port skew, IR drop, cell count, and the netlist checks that
-the scan stitch and the reset synchronizer still trip) stand in
-`signoff/pending` with their figures. That route used the netlist from before the read cluster's
-rework, which is in the RTL now and was placed once
-(runs/top_a0_place5.rst).
+runs/bank_a0_signoff3.rst). The top level was last routed in its fourth
+pass, with no router or antenna violation, and streamed to GDS
+(runs/top_a0_place4.rst, runs/top_a0_route2.rst). That pass misses timing
+(setup by 858 ps at SS, hold by 158 ps, 13,723 slew violations, port skew
+222 ps) and IR drop (2.69% against the top's 2%). Refilled by the current
+final stage, it passes structure and lvs; its sign-off run also passed
+lock, design, bench, coverage, mutants, gatesim, placement, macros, grid,
+antenna, power, parasitics, corners, sdc, constrained and exceptions. The
+misses stand in `signoff/pending` with their figures.
+
+The RTL has changed since that route. With the reworked scoreboard, grant
+loop, resets and lane chains, the top now places at -46 ps of setup slack
+at SS (5% of the period is -56 ps; runs/top_a0_place6.rst), against -978 ps
+before. The bank scan inputs now pass an AND with `scan_en`, and the top's
+M8 straps are twice as dense; neither has been through a routed pass yet.
 
 Where `signoff` does not measure something, the project's own checks stand
 beside it: `scripts/fourstate.sh` (four-state reset), `make scan-shift-bank`
 and `make scan-shift-top` (scan shift through every chain),
 `make flat-timing` (both levels flat), `make top-clock-report`,
 `make check-final-bank` and `make check-final-top` (SLVT share, utilization,
-channels and keep-out on the final layout). Each is seen to fail on a planted
-bad input (tests/cases/README.rst).
+channels and keep-out on the final layout), `make ir-split` (each level's
+drop against its share). Each is seen to fail on a planted bad input
+(tests/cases/README.rst).
 
 ## Targets and results
 
@@ -46,11 +49,12 @@ the bank (runs/bank_a0_signoff3.rst), "bench" the top's bench under
 `signoff run --only bench` on the same sources, "top pass 3" and "top
 pass 4" the top's third and fourth passes (runs/top_a0_place3.rst,
 runs/top_a0_route2.rst), "top placement 5" the placement of the reworked
-read cluster (runs/top_a0_place5.rst).
+read cluster (runs/top_a0_place5.rst), "top placement 6" the placement of
+the current RTL (runs/top_a0_place6.rst).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| `clk_core` 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | bank: +10.8 ps after routing; top: -858 ps on final parasitics (bank to lane chains, scan outputs in the functional mode, read cluster); reworked cluster -978 ps placed; not met | bank sign-off; top pass 4; top placement 5 |
+| `clk_core` 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | bank: +10.8 ps after routing; top: -858 ps on final parasitics of pass 4 (bank to lane chains, scan outputs in the functional mode, read cluster); current RTL -46 ps placed (within 5% of the period, not yet routed); not met | bank sign-off; top pass 4; top placement 6 |
 | hold at SS and FF, 8 ps uncertainty | bank: +3.8 ps SS, +0.4 ps FF; top: -158 ps SS, -128 ps FF on final parasitics (bank write inputs, input ports) | bank sign-off; top pass 4 sign-off |
 | `clk_fabric` 300 MHz, 100 ps setup uncertainty | AHB paths met at placement | top pass 3 |
 | aggregate throughput, at least 6 beats per cycle | 7.969 | bench `workload` |
@@ -62,21 +66,28 @@ read cluster (runs/top_a0_place5.rst).
 | keep-out 30 x 30 um, no cells, no routing below M5 | placement blockage and M1 to M4 obstructions | `scripts/check_top_floorplan.tcl` |
 | partitions on M1 to M6, top on M1 to M7 | bank routed on M2 to M6; top routed on M2 to M7, no router violation | bank sign-off; top pass 4 |
 | SLVT at most 25% of cells | bank 0% (RVT and LVT only); top RVT and LVT only | `make check-final-bank`; top pass 4 |
-| static IR drop at most 3% per rail (bank 1%, top 2%) | bank 0.33% at 5 mW per SRAM; top 2.69% VDD and 2.64% VSS flat, worst inside the middle banks (not met) | bank sign-off; top pass 4 sign-off |
-| planned cells: 38,000 per bank, 36,000 at top (at most 1.5 times) | bank 7,382 logic cells; top 68,450 with the reworked cluster (over 54,000) | bank sign-off; top placement 5 |
+| static IR drop at most 3% per rail (bank 1%, top 2%) | bank 0.33% at 5 mW per SRAM; top 2.69% VDD and 2.64% VSS flat, worst inside the middle banks (not met; the M8 straps are now twice as dense, not yet measured) | bank sign-off; top pass 4 sign-off |
+| planned cells: 38,000 per bank, 36,000 at top (at most 1.5 times) | bank 7,382 logic cells; top 72,740 in the current synthesized netlist (over 54,000) | bank sign-off; top placement 6 |
 | about 170,000 placed cells | 193,000: 8 x 11,750 in the routed banks and 99,043 in the routed top (without taps and fill) | bank sign-off; top pass 4 |
-| B0 patch at most 400 top cells | about 220 gates changed by hand estimate, no flop | cluster rework |
+| B0 patch at most 400 top cells | about 120 gates changed by hand estimate, no flop; about 240 cells when the changed units are synthesized | scoreboard rework |
 
 ## Mutants
 
 The bench catches every mutant of the default draw but one, in the control
-group (19 of 20; 30 of 30 over all modules). The survivor holds
+group (30 of 30 over all modules). The survivor holds
 `u_control.command_valid` at one while a command is held. That signal only
 enables the clock gate of the scoreboard's held command fields, which the
 fabric side keeps stable, so the mutant reloads equal values: a slot reads
 those fields only at an arm edge, which loads the same command in both
 designs, and an idle slot's fields reach no output. The sign-off tool's own
 proof gave up within its time limit, so the survivor stays counted.
+
+A draw on the reworked scoreboard also left `rst || arm[k]` stuck at 0 in a
+slot's saturation flag alive. It cannot be seen in A0: it acts only on an
+arm that meets a count of exactly 4,095, the new capture's first beat
+clears it, and A0 reads a slot's bound only once the slot is complete. The
+B0 bench catches it in the `rearm_count_limit` cases, which re-arm every
+slot at that count.
 
 ## Layout
 
@@ -112,6 +123,7 @@ Debian's `rumur` and a C compiler; `python3 -m pytest` runs the model tests.
 | `make bank-place`, `make bank-final` | the bank through global placement, or to the routed database |
 | `make top-place`, `make top-scan`, `make top-cts`, `make top-route`, `make top-final`, `make top-gds` | the top's stages, each from the previous stage's database |
 | `make flat-timing`, `make top-clock-report`, `make check-final-top` | the top's own checks on its final database |
+| `make ir-split` | each level's IR drop from its sign-off report against its share |
 | `make scan-shift-bank`, `make scan-shift-top` | scan shift simulation of a level's final netlist |
 | `make b0-rtl` | applies the B0 patch to a copy of the RTL under `build/b0/` |
 

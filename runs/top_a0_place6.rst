@@ -66,6 +66,26 @@ slot view into the readers +11 ps and the allocator into the readers +9 ps,
 against the 150 ps that the plan asks. The top has 72,740 logic cells in
 its synthesized netlist against 54,000.
 
+B0 beside A0
+------------
+
+The same scripts placed the RTL with the B0 patch applied (a scratch copy
+of the sources, not committed):
+
+============================================== ========= =========
+Figure                                         A0        B0
+============================================== ========= =========
+worst setup slack                              -46 ps    -47 ps
+total negative slack                           -0.47 ns  -0.36 ns
+reader to reader (grant loop, beat, next beat, +4.5 ps   +1.7 ps
+eligibility)
+slot registers into the judgement bound        +19.5 ps  -15.9 ps
+============================================== ========= =========
+
+B0's committed bound lands in the scoreboard's judgement registers, which
+lose 35 ps; the loop itself loses 3 ps. Neither revision has the 150 ps
+reserve.
+
 Not run on this placement: the tree, routing, the fast corner, the scan
 modes. A global route of the placement of commit 593696a, with the tree
 built on it, had no overflow after 12 rounds (25 minutes), and read

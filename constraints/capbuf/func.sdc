@@ -14,12 +14,6 @@ set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] interfaces.sdc]
 
-# SCAN OUTPUTS
-# In this mode the scan outputs show the chains' last flops, which hold functional state, and the tester
-# reads them only in shift mode. The chains end wherever their last flop stands, so setup is not timed to
-# them here; hold stays.
-set_false_path -setup -to [get_ports scan_out*]
-
 # CORE RESET
 # rst_core_n is asynchronous in functional mode. It sets the reset synchronizer and forces every rdreq_ready low
 # without a clock, so it is bounded to one core period instead, and has no hold check.

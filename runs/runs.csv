@@ -32,3 +32,13 @@ top_a0_route2,b674251,capbuf,cts,-0.627,-709.88,-0.0159,,,,,"fourth placement; s
 top_a0_route2,b674251,capbuf,global_route,-0.934,-1442.87,-0.144,0,,,,"after the tree, 12 rounds, 41 min; hold at bank 3 write inputs, bank clock 300 ps later than on placement parasitics"
 top_a0_route2,e0f6818,capbuf,detail_route,,,,,0,,,"from the global route without repair, 13 threads, 7 iterations, 2 h 05 min, 38.3 GB; 0 antenna violations"
 top_a0_route2,e0f6818,capbuf,final,-0.858,-1522.61,-0.128,,,,99043,"final parasitics (OpenRCX); 13729 slew violations; no repair after global route; GDS written"
+top_a0_place6,7bfcd87,capbuf,place,-0.959,-272.66,0.017,,,,,"reworked cluster with OR2x6 lane links; 1620 bank-to-lane endpoints down to 10"
+top_a0_place6,a645883,capbuf,place,-0.860,-298.30,0.018,,,,,"bank scan gates, M8 straps every 10.8 um"
+top_a0_place6,593696a,capbuf,global_route,-1.235,-1084.20,-0.212,0,,,,"after the tree as built (no repair), 12 rounds, 26 min; trial stopped after global route"
+top_a0_place6,0d6f1da,capbuf,place,-0.423,-70.35,0.018,,,,,"scoreboard rework"
+top_a0_place6,7cc8e97,capbuf,place,-0.375,-34.31,0.018,,,,,"a reset copy per slot"
+top_a0_place6,850dcf1,capbuf,place,-0.308,-28.05,0.018,,,,,"start term per select copy, reset copy per 64 lane bits"
+top_a0_place6,baa2e7f,capbuf,place,-0.413,-37.37,0.018,,,,,"grant loop rework"
+top_a0_place6,857138e,capbuf,place,-0.080,-2.17,0.017,,,,,"lane valid on the chains, one setup repair round at placement"
+top_a0_place6,e18962f,capbuf,place,-0.046,-0.47,0.017,,,,78349,"second repair round; 72740 logic cells; B0 placed beside it -0.047"
+top_a0_place6,e18962f,capbuf,global_route,-0.320,-63.67,0.018,14938,,,,"five rounds after placement"

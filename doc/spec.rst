@@ -273,7 +273,10 @@ stays in one clock domain and never ends on a synchronizer's first stage. The
 bank has eight chains on its own scan ports. The top has 17 chains: 16 on
 ``clk_core``, which pass through the banks' chains, and one on
 ``clk_fabric``. Shift and capture run at 100 MHz on the functional clock
-pins, so capture is a stuck-at capture.
+pins, so capture is a stuck-at capture. Each bank scan input is driven by an
+AND with ``scan_en`` (``capbuf_scan_gate``), which the stitch feeds from its
+chain, so that in the functional mode the banks' scan inputs stay at 0, as
+the RTL has them, and the scan wires between banks do not toggle.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``capbuf_clock_gate``, with
 ``scan_en`` on the test enable. We gate the data of the lane registers per

@@ -11,13 +11,19 @@
    localparam logic [9:0] INDEX_ID = 10'h000;
 --- a/rtl/capbuf_scoreboard.sv
 +++ b/rtl/capbuf_scoreboard.sv
-@@ -469,14 +469,19 @@
+@@ -510,14 +510,25 @@
      // merging the copies.
      logic [8:0] bound_row_next;
      logic [2:0] bound_bank_next;
 +    logic       complete_after;         // complete after the edge, when the count gate opens
 +
-+    assign complete_after = state_next == COMPLETE;
++    // The gate opens on an armed slot only for its start, so the state after
++    // the edge is formed from the state before it, and no bound waits for the
++    // start compare.
++    assign complete_after = !clear[k]
++                            && (state_q == ARMED ? last_offset_q == 11'd0
++                                                 : state_q == COMPLETE
++                                                   || (state_q == CAPTURING && beat_valid_own && reach_length[k]));
  
      always_comb begin
        if (saturated_next) begin
@@ -34,7 +40,7 @@
          bound_bank_next = count_last ? 3'd0 : count_bank_q + 3'd1;
        end else begin
          bound_bank_next = '0;
-@@ -544,9 +549,11 @@
+@@ -626,9 +637,11 @@
    // a sequencer can register its own lookups of the view a cycle ahead.
    //
    // A sequencer compares the position of its beat counted from the base row,
@@ -51,25 +57,26 @@
    // write bank while the slot counts, so that no lookup waits for the write
 --- a/rtl/capbuf_sequencer.sv
 +++ b/rtl/capbuf_sequencer.sv
-@@ -495,7 +495,7 @@
+@@ -543,7 +543,8 @@
      assign entry_stream[i] = stream_q;
      assign blocked = stream_q ? written_one[bank_q] : written_zero[bank_q];
  
--    assign servable[i] = entry_valid[i] && !newest[i] && (entry_error[i] || entry_lost[i] || complete_q);
-+    assign servable[i] = entry_valid[i] && !newest[i] && (entry_error[i] || entry_lost[i] || complete_q || beyond_q);
+-    assign servable[i] = entry_valid[i] && !newest_pass[i] && (entry_error[i] || entry_lost_held[i] || complete_q);
++    assign servable[i] = entry_valid[i] && !newest_pass[i] && (entry_error[i] || entry_lost_held[i] || complete_q
++                                                               || beyond_q);
  
      // A command pulse now acts after the selection but before the first grant.
-     assign entry_doomed[i] = entry_error[i] || entry_lost[i] || entry_hit[i] || (complete_q && beyond_q);
-@@ -548,7 +548,7 @@
+     assign entry_doomed[i] = entry_error[i] || entry_lost_held[i] || entry_hit[i] || (complete_q && beyond_q);
+@@ -594,7 +595,7 @@
+   end
  
-   assign newest_complete = view_complete;
-   assign newest_hit = |(command_select & newest_check_select);
+   assign newest_hit = |(command_select & newest_select);
 -  assign newest_servable = newest_lost || newest_complete;
 +  assign newest_servable = newest_lost || newest_complete || newest_beyond;
    assign newest_doomed = newest_error || newest_lost || newest_hit || (newest_complete && newest_beyond);
    assign newest_blocked = newest_stream ? written_one[newest_first_bank] : written_zero[newest_first_bank];
    assign newest_asks = !newest_doomed && !newest_blocked;
-@@ -792,8 +792,8 @@
+@@ -844,8 +845,8 @@
                                        : row_below || (row_equal && upcoming_bank_below);
    assign lost_now = window_doomed || window_hit || (window_complete && beyond_now);
    assign lost_next = window_doomed || window_hit || (window_complete && beyond_next);

@@ -98,3 +98,17 @@ ir-split:
 	@if python3 scripts/ir_split.py --bank tests/cases/ir_split_bad/capbuf_bank.json --top tests/cases/ir_split_bad/capbuf.json; then \
 	  echo "IR SPLIT FAIL: the bank report over its share was not caught"; exit 1; fi
 	@echo "bad report caught"
+
+# GRANT RESERVE
+# Setup slack at SS of the grant loop and of every path into the readers' beat, next-beat and eligibility
+# registers, and into the judgement bound, on a placed top level against the B0 reserve.
+CHECK_DB ?= build/top/place.odb
+
+.PHONY: grant-reserve
+grant-reserve:
+	@mkdir -p $(CHECKS)
+	@CHECK_DB=$(CHECK_DB) TOP_BANK_LIB=$(TOP_BANK_LIB) openroad -no_init -no_splash -threads 1 -exit \
+	  scripts/grant_reserve.tcl > $(CHECKS)/grant_reserve.log 2>&1; status=$$?; \
+	  if grep -q "^GRANT RESERVE at" $(CHECKS)/grant_reserve.log; then sed -n '/^GRANT RESERVE at/,$$p' $(CHECKS)/grant_reserve.log; \
+	  else tail -n 20 $(CHECKS)/grant_reserve.log; echo "GRANT RESERVE FAIL: the check ended early"; fi; \
+	  exit $$status

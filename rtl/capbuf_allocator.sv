@@ -37,17 +37,24 @@ module capbuf_allocator #(
   // Each reader registers its request and its credit check for both outcomes
   // of the last grant, and a copy of that grant, registered here beside the
   // arbiters, picks one. The grant loop therefore stays inside the allocator,
-  // and only the grant goes back to the reader. Keep stops synthesis from
-  // merging the copy with the reader's own.
-  logic [7:0] step;
+  // and only the grant goes back to the reader. The copy is held in both
+  // polarities for each half of the targets, so that it drives eight selects
+  // without an inverter. Keep stops synthesis from merging the copies with
+  // each other and with the reader's own.
+  logic [1:0][7:0] step;                 // [half of the targets][reader]
+  logic [1:0][7:0] stay;                 // inverse of step
 
-  for (genvar r = 0; r < 8; r++) begin : g_step
-    (* keep *)
-    always_ff @(posedge clk_core) begin
-      if (rst) begin
-        step[r] <= 1'b0;
-      end else begin
-        step[r] <= granted[r];
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    for (genvar r = 0; r < 8; r++) begin : g_step
+      (* keep *)
+      always_ff @(posedge clk_core) begin
+        if (rst) begin
+          step[h][r] <= 1'b0;
+          stay[h][r] <= 1'b1;
+        end else begin
+          step[h][r] <= granted[r];
+          stay[h][r] <= !granted[r];
+        end
       end
     end
   end
@@ -67,8 +74,8 @@ module capbuf_allocator #(
       assign written_target[b][s] = write_valid[s] && write_bank[s] == 3'(b);
 
       for (genvar r = 0; r < 8; r++) begin : g_reader
-        assign request[r] = step[r] ? ask_advance[r][b][s] && credit_advance[r]
-                                    : ask_hold[r][b][s] && credit_hold[r];
+        assign request[r] = (step[b * 2 / BANKS][r] && ask_advance[r][b][s] && credit_advance[r])
+                            || (stay[b * 2 / BANKS][r] && ask_hold[r][b][s] && credit_hold[r]);
       end
 
       capbuf_round_robin u_arbiter (

@@ -59,17 +59,16 @@ module capbuf_read_cluster #(
   always_ff @(posedge clk_core)
     rst_cluster <= rst_in;
 
-  logic [15:0]            held_select;
   logic [15:0]            slot_idle;
   logic [15:0]            slot_stream;
-  logic [15:0][10:0]      slot_last_offset;
+  logic [1:0][15:0][10:0] slot_last_offset;         // one copy for readers 0 to 3 and one for 4 to 7
   logic [1:0][15:0][2:0]  slot_base_bank;           // one copy for readers 0 to 3 and one for 4 to 7
   logic [15:0][7:0]       slot_base_row;
-  logic [15:0]            slot_stream_newest;
-  logic [15:0][2:0]       slot_base_bank_newest;
-  logic [15:0]            judge_complete;
-  logic [15:0][8:0]       judge_row;
-  logic [15:0][2:0]       judge_bank;
+  logic [1:0][15:0]       slot_stream_newest;       // one copy for readers 0 to 3 and one for 4 to 7
+  logic [1:0][15:0][2:0]  slot_base_bank_newest;
+  logic [1:0][15:0]       judge_complete;           // one copy for readers 0 to 3 and one for 4 to 7
+  logic [1:0][15:0][8:0]  judge_row;
+  logic [1:0][15:0][2:0]  judge_bank;
   logic [15:0]            judge_complete_next;
   logic [1:0][15:0][8:0]  judge_row_next;           // one copy for readers 0 to 3 and one for 4 to 7
   logic [1:0][15:0][2:0]  judge_bank_next;
@@ -107,7 +106,6 @@ module capbuf_read_cluster #(
     .status_address   (status_address),
     .status_data      (status_data),
     .command_select   (command_select[0]),
-    .held_select      (held_select),
     .slot_idle        (slot_idle),
     .slot_stream      (slot_stream),
     .slot_last_offset (slot_last_offset),
@@ -140,17 +138,16 @@ module capbuf_read_cluster #(
       .request_id       (request_id[r]),
       .credit           (credit[r]),
       .command_select   (command_select[1 + r / 2]),
-      .held_select      (held_select),
       .slot_idle        (slot_idle),
       .slot_stream      (slot_stream),
-      .slot_last_offset (slot_last_offset),
+      .slot_last_offset (slot_last_offset[r / 4]),
       .slot_base_bank   (slot_base_bank[r / 4]),
       .slot_base_row    (slot_base_row),
-      .slot_stream_newest (slot_stream_newest),
-      .slot_base_bank_newest (slot_base_bank_newest),
-      .judge_complete   (judge_complete),
-      .judge_row        (judge_row),
-      .judge_bank       (judge_bank),
+      .slot_stream_newest (slot_stream_newest[r / 4]),
+      .slot_base_bank_newest (slot_base_bank_newest[r / 4]),
+      .judge_complete   (judge_complete[r / 4]),
+      .judge_row        (judge_row[r / 4]),
+      .judge_bank       (judge_bank[r / 4]),
       .judge_complete_next (judge_complete_next),
       .judge_row_next   (judge_row_next[r / 4]),
       .judge_bank_next  (judge_bank_next[r / 4]),

@@ -32,17 +32,16 @@ module capbuf_scoreboard #(
   output logic [31:0]             status_data,
 
   // SLOT VIEW FOR THE SEQUENCERS
-  output logic [15:0]             held_select,        // command acting on the slot at the coming edge
   output logic [15:0]             slot_idle,
   output logic [15:0]             slot_stream,
-  output logic [15:0][10:0]       slot_last_offset,   // length minus one
+  output logic [1:0][15:0][10:0]  slot_last_offset,   // length minus one, a copy for each half of the readers
   output logic [1:0][15:0][2:0]   slot_base_bank,     // one copy for readers 0 to 3 and one for 4 to 7
   output logic [15:0][7:0]        slot_base_row,
-  output logic [15:0]             slot_stream_newest,   // copies for the lookup of a window just accepted
-  output logic [15:0][2:0]        slot_base_bank_newest,
-  output logic [15:0]             judge_complete,
-  output logic [15:0][8:0]        judge_row,
-  output logic [15:0][2:0]        judge_bank,
+  output logic [1:0][15:0]        slot_stream_newest,   // copies for the lookup of a window just accepted, per half
+  output logic [1:0][15:0][2:0]   slot_base_bank_newest,
+  output logic [1:0][15:0]        judge_complete,     // one copy for readers 0 to 3 and one for 4 to 7
+  output logic [1:0][15:0][8:0]   judge_row,
+  output logic [1:0][15:0][2:0]   judge_bank,
   output logic [15:0]             judge_complete_next,  // the same view one edge ahead
   output logic [1:0][15:0][8:0]   judge_row_next,       // one copy for readers 0 to 3 and one for 4 to 7
   output logic [1:0][15:0][2:0]   judge_bank_next
@@ -128,11 +127,9 @@ module capbuf_scoreboard #(
 
   always_ff @(posedge clk_core) begin
     if (rst) begin
-      held_select <= '0;
       held_arm <= '0;
       held_clear <= '0;
     end else begin
-      held_select <= command_select;
       held_arm <= command_select & {16{command_op == OP_ARM}};
       held_clear <= command_select & {16{command_op == OP_CLEAR}};
     end
@@ -161,6 +158,8 @@ module capbuf_scoreboard #(
   // WRITE POSITIONS
   logic [1:0][2:0]   position_bank;
   logic [1:0][7:0]   position_row;
+  logic [1:0][2:0]   slot_position_bank;    // the same, from the slots' own copy of the write register
+  logic [1:0][7:0]   slot_position_row;
 
   // SLOT MATCH
   // A beat is counted by every active slot of its stream once the stream writes it. The
@@ -211,7 +210,7 @@ module capbuf_scoreboard #(
       count_zero[k] = active_beat[k] && !stream[k] && !capturing[0];
       count_one[k] = active_beat[k] && stream[k] && !capturing[1];
       counting[k] = start[k] || count_sure[k] || (count_zero[k] && starting[0]) || (count_one[k] && starting[1]);
-      reach_length[k] = count[k] == {2'b0, slot_last_offset[k]};
+      reach_length[k] = count[k] == {2'b0, slot_last_offset[0][k]};
     end
   end
 
@@ -237,13 +236,12 @@ module capbuf_scoreboard #(
     logic        stream_match_q;       // copy that selects the beat's valid and tag
     logic [3:0]  stream_ts_q;          // copies that select the beat's timestamp, 16 bits each
     logic        stream_decode_q;      // copy for the first beat decode of queued windows
-    logic        stream_newest_q;      // copy for the lookup of a window just accepted
     logic [7:0]  tag_q;
     logic [63:0] start_ts_q;
     logic [10:0] last_offset_q;
+    logic [10:0] last_offset_copy_q;   // for readers 4 to 7
     logic [2:0]  base_bank_q;
     logic [1:0][2:0] base_bank_decode_q;  // copies for the first beat decode of each half of the readers
-    logic [2:0]  base_bank_newest_q;
     logic [7:0]  base_row_q;
     logic [63:0] first_ts_q;           // inverted
     logic [12:0] count_q;
@@ -262,7 +260,8 @@ module capbuf_scoreboard #(
     assign slot_idle[k] = check_idle_q;
     assign stream[k] = stream_q;
     assign slot_stream[k] = stream_decode_q;
-    assign slot_last_offset[k] = last_offset_q;
+    assign slot_last_offset[0][k] = last_offset_q;
+    assign slot_last_offset[1][k] = last_offset_copy_q;
     assign base_bank[k] = base_bank_q;
 
     for (genvar h = 0; h < 2; h++) begin : g_half
@@ -271,8 +270,6 @@ module capbuf_scoreboard #(
       assign judge_bank_next[h][k] = bound_bank_q[h];
     end
 
-    assign slot_stream_newest[k] = stream_newest_q;
-    assign slot_base_bank_newest[k] = base_bank_newest_q;
     assign slot_base_row[k] = base_row_q;
     assign first_ts[k] = ~first_ts_q;
     assign count[k] = count_q;
@@ -368,29 +365,48 @@ module capbuf_scoreboard #(
     // bits of the beat. Copies near each group of them keep that fanout off the slot match, one
     // serves the sequencers' first beat decode of queued windows, and one more their lookup of a
     // window just accepted, which has the least time. Every copy is kept, because synthesis
-    // otherwise folds the plain flag into one of them.
+    // otherwise folds the plain flag into one of them. Synthesis also merges equal bits of one
+    // register despite keep, so the four timestamp copies are registers of their own.
     (* keep *)
     always_ff @(posedge command_clock) begin
       if (rst_slot) begin
         stream_q <= 1'b0;
         stream_match_q <= 1'b0;
-        stream_ts_q <= '0;
         stream_decode_q <= 1'b0;
-        stream_newest_q <= 1'b0;
       end else begin
         stream_q <= held_stream;
         stream_match_q <= held_stream;
-        stream_ts_q <= {4{held_stream}};
         stream_decode_q <= held_stream;
-        stream_newest_q <= held_stream;
       end
     end
 
+    for (genvar g = 0; g < 4; g++) begin : g_ts_copy
+      logic select_q;
+
+      (* keep *)
+      always_ff @(posedge command_clock) begin
+        if (rst_slot) begin
+          select_q <= 1'b0;
+        end else begin
+          select_q <= held_stream;
+        end
+      end
+
+      assign stream_ts_q[g] = select_q;
+    end
+
     // Tag, start and length matter only while the slot is armed or later.
+    // The length is held twice, so that each half of the readers' window
+    // checks reads a copy near it. Keep stops synthesis from merging them.
     always_ff @(posedge command_clock) begin
       tag_q <= held_tag;
       start_ts_q <= held_start_ts;
+    end
+
+    (* keep *)
+    always_ff @(posedge command_clock) begin
       last_offset_q <= 11'(held_length - 12'd1);
+      last_offset_copy_q <= 11'(held_length - 12'd1);
     end
 
     // A start in the same cycle as a command on the slot still records its base.
@@ -398,26 +414,51 @@ module capbuf_scoreboard #(
     // The first timestamp is kept inverted, because the stream select gives it
     // in that polarity and an inverter per bit is saved.
     always_ff @(posedge start_clock) begin
-      base_row_q <= position_row[stream_q];
+      base_row_q <= slot_position_row[stream_q];
       first_ts_q <= ~beat_ts_own;
     end
 
     // The base bank enters the first beat check of every queued window, also
     // before the slot has started, so it keeps its reset. Each half of the
     // readers looks it up from a copy of its own, which stands near its 16
-    // decode entries, and one more copy serves the lookup of a window just
-    // accepted. Keep stops synthesis from merging the copies.
+    // decode entries, and one more copy per half serves the lookup of a window
+    // just accepted, with the stream beside it. Keep stops synthesis from
+    // merging the copies.
     (* keep *)
     always_ff @(posedge start_clock) begin
       if (rst_slot) begin
         base_bank_q <= '0;
         base_bank_decode_q <= '0;
-        base_bank_newest_q <= '0;
       end else begin
-        base_bank_q <= position_bank[stream_q];
-        base_bank_decode_q <= {2{position_bank[stream_q]}};
-        base_bank_newest_q <= position_bank[stream_q];
+        base_bank_q <= slot_position_bank[stream_q];
+        base_bank_decode_q <= {2{slot_position_bank[stream_q]}};
       end
+    end
+
+    for (genvar h = 0; h < 2; h++) begin : g_newest_copy
+      logic       stream_newest_q;
+      logic [2:0] base_bank_newest_q;
+
+      (* keep *)
+      always_ff @(posedge command_clock) begin
+        if (rst_slot) begin
+          stream_newest_q <= 1'b0;
+        end else begin
+          stream_newest_q <= held_stream;
+        end
+      end
+
+      (* keep *)
+      always_ff @(posedge start_clock) begin
+        if (rst_slot) begin
+          base_bank_newest_q <= '0;
+        end else begin
+          base_bank_newest_q <= slot_position_bank[stream_q];
+        end
+      end
+
+      assign slot_stream_newest[h][k] = stream_newest_q;
+      assign slot_base_bank_newest[h][k] = base_bank_newest_q;
     end
 
     // The count gate opens only for a counted beat, so the registers take the
@@ -432,7 +473,7 @@ module capbuf_scoreboard #(
     logic [2:0]  count_bank_next;
     logic        saturated_next;
 
-    assign position_now = position_bank[stream_q];
+    assign position_now = slot_position_bank[stream_q];
     assign position_last = position_now == LAST_BANK;
     assign count_last = count_bank_q == LAST_BANK;
 
@@ -483,10 +524,18 @@ module capbuf_scoreboard #(
       end
     end
 
-    (* keep *)
-    always_ff @(posedge count_clock) begin
-      bound_row_q <= {2{bound_row_next}};
-      bound_bank_q <= {2{bound_bank_next}};
+    for (genvar h = 0; h < 2; h++) begin : g_bound_copy
+      logic [8:0] row_q;
+      logic [2:0] bank_q;
+
+      (* keep *)
+      always_ff @(posedge count_clock) begin
+        row_q <= bound_row_next;
+        bank_q <= bound_bank_next;
+      end
+
+      assign bound_row_q[h] = row_q;
+      assign bound_bank_q[h] = bank_q;
     end
   end
 
@@ -518,6 +567,39 @@ module capbuf_scoreboard #(
         write_valid[s] <= written[s];
         write_bank[s] <= position_bank[s];
         write_row[s] <= position_row[s];
+      end
+    end
+
+    // The slots read the position from a copy of the write register of their
+    // own, which stands with them, because the write register itself feeds
+    // the write bus towards the banks. Keep stops synthesis from merging them.
+    logic       slot_valid_q;
+    logic [2:0] slot_bank_q;
+    logic [7:0] slot_row_q;
+
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      if (rst) begin
+        slot_valid_q <= 1'b0;
+        slot_bank_q <= '0;
+        slot_row_q <= '0;
+      end else begin
+        slot_valid_q <= written[s];
+        slot_bank_q <= position_bank[s];
+        slot_row_q <= position_row[s];
+      end
+    end
+
+    always_comb begin
+      if (!slot_valid_q) begin
+        slot_position_bank[s] = slot_bank_q;
+        slot_position_row[s] = slot_row_q;
+      end else if (slot_bank_q == LAST_BANK) begin
+        slot_position_bank[s] = '0;
+        slot_position_row[s] = slot_row_q + 8'd1;
+      end else begin
+        slot_position_bank[s] = slot_bank_q + 3'd1;
+        slot_position_row[s] = slot_row_q;
       end
     end
 
@@ -555,13 +637,7 @@ module capbuf_scoreboard #(
     logic       complete_next;
     logic [8:0] row_next;
     logic [2:0] bank_next;
-    logic       complete_q;
-    logic [8:0] row_q;
-    logic [2:0] bank_q;
 
-    assign judge_complete[k] = complete_q;
-    assign judge_row[k] = row_q;
-    assign judge_bank[k] = bank_q;
     assign judge_complete_next[k] = complete_next;
 
     // The view has no reset term of its own, which would put the reset copy's
@@ -576,17 +652,30 @@ module capbuf_scoreboard #(
     // Only the registered view hides the old capture. The queued windows'
     // decode takes the view unhidden, because a command acting at this edge
     // makes every window queued on the slot lost before its decode is read,
-    // and the view's outputs then need no gate in front of 32 lookups.
-    always_ff @(posedge clk_core) begin
-      if (arm[k] || clear[k]) begin
-        complete_q <= 1'b0;
-        row_q <= '0;
-        bank_q <= '0;
-      end else begin
-        complete_q <= complete_next;
-        row_q <= row_next;
-        bank_q <= bank_next;
+    // and the view's outputs then need no gate in front of 32 lookups. Each
+    // half of the readers reads a copy of its own, in two lookups per reader.
+    // Keep stops synthesis from merging the copies.
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic       complete_q;
+      logic [8:0] row_q;
+      logic [2:0] bank_q;
+
+      (* keep *)
+      always_ff @(posedge clk_core) begin
+        if (arm[k] || clear[k]) begin
+          complete_q <= 1'b0;
+          row_q <= '0;
+          bank_q <= '0;
+        end else begin
+          complete_q <= complete_next;
+          row_q <= row_next;
+          bank_q <= bank_next;
+        end
       end
+
+      assign judge_complete[h][k] = complete_q;
+      assign judge_row[h][k] = row_q;
+      assign judge_bank[h][k] = bank_q;
     end
   end
 

@@ -18,7 +18,6 @@ module capbuf_sequencer #(
 
   // SLOT COMMANDS
   input  logic [15:0]           command_select,     // pulse now, acts one edge after the coming one
-  input  logic [15:0]           held_select,        // acts at the coming edge
 
   // SLOT VIEW
   input  logic [15:0]           slot_idle,
@@ -159,47 +158,69 @@ module capbuf_sequencer #(
   assign request_bank_offset = 3'(request_offset % BANKS);
   assign request_row_offset = 9'(request_offset / BANKS);
 
+  // The slot is decoded at the pins, so that every lookup of a queued or newest
+  // window starts from one-hot registers rather than from a decoder behind a
+  // 4-bit register with two dozen loads.
+  logic [15:0] request_slot_select;
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      request_slot_select[k] = request_slot == 4'(k);
+    end
+  end
+
   // REQUEST QUEUE
   // Entry fields have no reset, because nothing reads them while the entry is
   // not valid. For the same reason the entry flags are cleared while the entry
   // is free rather than at the push.
   logic [DEPTH-1:0]            entry_lost;
+  logic [DEPTH-1:0]            entry_lost_held;      // the flag alone, which is the whole of it for a queued entry
   logic [DEPTH-1:0][DEPTH-1:0] entry_older;          // [i][j]: entry i accepted before entry j
-  logic [DEPTH-1:0][15:0]      entry_slot;
-  logic [DEPTH-1:0][3:0]       entry_slot_number;
+  logic [DEPTH-1:0][15:0]      entry_slot;           // one-hot
   logic [DEPTH-1:0][2:0]       entry_bank_offset;
   logic [DEPTH-1:0][8:0]       entry_row_offset;
   logic [DEPTH-1:0][10:0]      entry_count;
+  logic [DEPTH-1:0]            entry_last_held;      // count 0, 1 and 2
+  logic [DEPTH-1:0]            entry_last_second;
+  logic [DEPTH-1:0]            entry_last_third;
   logic [DEPTH-1:0][3:0]       entry_id;
   logic [DEPTH-1:0]            entry_error;
   logic [DEPTH-1:0]            entry_hit;            // a command on the entry's slot now
   logic [DEPTH-1:0]            newest;               // accepted at the last edge
+  logic [DEPTH-1:0]            newest_pass;          // copy for the queued entries' selection
   logic                        newest_lost;
   logic                        newest_error;
   logic [DEPTH-1:0]            select;
   logic                        enter;
   logic                        in_service;
-  logic                        view_window;          // copies that steer the shared lookup
-  logic                        view_newest;
   logic [15:0]                 window_slot;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic        entry_clock;
-    logic [3:0]  slot_q;
+    logic [15:0] slot_q;
     logic [2:0]  bank_offset_q;
     logic [8:0]  row_offset_q;
     logic [10:0] count_q;
     logic [3:0]  id_q;
 
-    for (genvar k = 0; k < 16; k++) begin : g_slot
-      assign entry_slot[i][k] = slot_q == 4'(k);
-    end
-
-    assign entry_slot_number[i] = slot_q;
+    assign entry_slot[i] = slot_q;
     assign entry_bank_offset[i] = bank_offset_q;
     assign entry_row_offset[i] = row_offset_q;
     assign entry_count[i] = count_q;
     assign entry_id[i] = id_q;
+
+    // The last-beat flags of the count are formed per entry, ahead of the
+    // select. Keep stops synthesis from moving the compares behind it.
+    (* keep *) logic last_held;
+    (* keep *) logic last_second;
+    (* keep *) logic last_third;
+
+    assign last_held = count_q == 11'd0;
+    assign last_second = count_q == 11'd1;
+    assign last_third = count_q == 11'd2;
+    assign entry_last_held[i] = last_held;
+    assign entry_last_second[i] = last_second;
+    assign entry_last_third[i] = last_third;
 
     // Keep holds the OR over the slots as a tree, which synthesis would
     // otherwise fold into a chain.
@@ -219,7 +240,7 @@ module capbuf_sequencer #(
     );
 
     always_ff @(posedge entry_clock) begin
-      slot_q <= request_slot;
+      slot_q <= request_slot_select;
       bank_offset_q <= request_bank_offset;
       row_offset_q <= request_row_offset;
       count_q <= request_count;
@@ -227,11 +248,14 @@ module capbuf_sequencer #(
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk_core) begin
     if (rst) begin
       newest <= '0;
+      newest_pass <= '0;
     end else begin
       newest <= push;
+      newest_pass <= push;
     end
   end
 
@@ -243,6 +267,7 @@ module capbuf_sequencer #(
 
     assign entry_valid[i] = valid_q;
     assign entry_lost[i] = lost_q || (newest[i] && newest_lost);
+    assign entry_lost_held[i] = lost_q;
     assign entry_error[i] = error_q;
     assign entry_older[i] = older_q;
 
@@ -289,14 +314,30 @@ module capbuf_sequencer #(
     end
   end
 
+  // COMMAND HOLD
+  // The reader holds the command select one edge, as the scoreboard does for
+  // the slots, so that the newest entry's lost check reads a register beside
+  // it rather than one across the cluster.
+  logic [15:0] held_select;              // acts at the coming edge
+
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      held_select <= '0;
+    end else begin
+      held_select <= command_select;
+    end
+  end
+
   // WINDOW CHECK
   // The newest entry is checked against the slot as it stands after its
   // acceptance edge. The result is final: only a command can change the slot
   // later, and that makes the window lost. A command that acts at that edge
   // was sampled with the request, so the window is lost as well.
   logic        newest_clock;
-  logic [15:0] newest_select;            // slot of the newest entry, one-hot, for its first beat
-  logic [15:0] newest_check_select;      // copy for its window check
+  logic [15:0] newest_select;            // slot of the newest entry, one-hot, for its first beat and hits
+  logic [15:0] newest_check_select;      // copy for its window check, idle flag and lower last offset bits
+  logic [15:0] newest_limit_select;      // copy for the upper last offset bits
+  logic [15:0] newest_view_select;       // copy for its lookup of the judgement view
   logic [10:0] newest_offset;
   logic [10:0] newest_count;
   logic [2:0]  newest_bank_offset;
@@ -318,14 +359,15 @@ module capbuf_sequencer #(
     newest_row_offset <= request_row_offset;
   end
 
-  // The slot is held twice, for the first beat and for the window check, so
-  // that each copy drives fewer loads. Keep stops synthesis from merging them.
+  // The slot is held four times, for the first beat, two halves of the
+  // window check and the view lookup, so that each copy drives fewer loads.
+  // Keep stops synthesis from merging them.
   (* keep *)
   always_ff @(posedge newest_clock) begin
-    for (int k = 0; k < 16; k++) begin
-      newest_select[k] <= request_slot == 4'(k);
-      newest_check_select[k] <= request_slot == 4'(k);
-    end
+    newest_select <= request_slot_select;
+    newest_check_select <= request_slot_select;
+    newest_limit_select <= request_slot_select;
+    newest_view_select <= request_slot_select;
   end
 
   always_comb begin
@@ -333,7 +375,8 @@ module capbuf_sequencer #(
     newest_last_offset = '0;
     for (int k = 0; k < 16; k++) begin
       newest_idle = newest_idle | (newest_check_select[k] & slot_idle[k]);
-      newest_last_offset = newest_last_offset | ({11{newest_check_select[k]}} & slot_last_offset[k]);
+      newest_last_offset = newest_last_offset
+                           | ({{5{newest_limit_select[k]}}, {6{newest_check_select[k]}}} & slot_last_offset[k]);
     end
   end
 
@@ -374,28 +417,33 @@ module capbuf_sequencer #(
     end
   end
 
-  assign newest_lost = |(held_select & newest_check_select);
+  assign newest_lost = |(held_select & newest_select);
   assign newest_error = newest_idle || end_carry[10] || group_generate[3]
                         || (group_propagate[3] && (group_generate[2]
                                                    || (group_propagate[2] && (group_generate[1]
                                                                               || (group_propagate[1]
                                                                                   && group_generate[0])))));
 
-  // SHARED LOOKUP
-  // Only the window in service reads the judgement view while it is in
-  // service, and only the newest entry reads it while none is, so the two
-  // share one lookup. The select is one gate after registers.
-  logic [15:0] view_select;
-  logic        view_complete;
-  logic [11:0] view_bound;
+  // VIEW LOOKUPS
+  // The window in service and the newest entry read the judgement view in
+  // lookups of their own, each straight from a one-hot register. Each result
+  // is read only while it matters: the window's in service, and the newest
+  // entry's while no window is.
+  logic        window_complete;
+  logic [11:0] window_bound;
+  logic        newest_complete;
+  logic [11:0] newest_bound;
 
   always_comb begin
-    view_complete = 1'b0;
-    view_bound = '0;
+    window_complete = 1'b0;
+    window_bound = '0;
+    newest_complete = 1'b0;
+    newest_bound = '0;
     for (int k = 0; k < 16; k++) begin
-      view_select[k] = (view_window & window_slot[k]) | (view_newest & newest_select[k]);
-      view_complete = view_complete | (view_select[k] & judge_complete[k]);
-      view_bound = view_bound | ({12{view_select[k]}} & {judge_row[k], judge_bank[k]});
+      window_complete = window_complete | (window_slot[k] & judge_complete[k]);
+      window_bound = window_bound | ({12{window_slot[k]}} & {judge_row[k], judge_bank[k]});
+      newest_complete = newest_complete | (newest_view_select[k] & judge_complete[k]);
+      newest_bound = newest_bound | ({12{newest_view_select[k]}} & {judge_row[k], judge_bank[k]});
     end
   end
 
@@ -495,10 +543,10 @@ module capbuf_sequencer #(
     assign entry_stream[i] = stream_q;
     assign blocked = stream_q ? written_one[bank_q] : written_zero[bank_q];
 
-    assign servable[i] = entry_valid[i] && !newest[i] && (entry_error[i] || entry_lost[i] || complete_q);
+    assign servable[i] = entry_valid[i] && !newest_pass[i] && (entry_error[i] || entry_lost_held[i] || complete_q);
 
     // A command pulse now acts after the selection but before the first grant.
-    assign entry_doomed[i] = entry_error[i] || entry_lost[i] || entry_hit[i] || (complete_q && beyond_q);
+    assign entry_doomed[i] = entry_error[i] || entry_lost_held[i] || entry_hit[i] || (complete_q && beyond_q);
     assign entry_asks[i] = !entry_doomed[i] && !blocked;
   end
 
@@ -518,14 +566,13 @@ module capbuf_sequencer #(
 
   // WINDOW DECODE, NEWEST ENTRY
   // The entry accepted at the last edge has no registers of its own yet, so it
-  // is decoded here through the shared lookup.
+  // is decoded here through its own lookups.
   logic [2:0]  newest_base_bank;
   logic        newest_stream;
   logic [3:0]  newest_bank_sum;
   logic        newest_carry;
   logic [2:0]  newest_first_bank;
   logic        newest_beyond;
-  logic        newest_complete;
   logic        newest_hit;
   logic        newest_servable;
   logic        newest_doomed;
@@ -543,11 +590,10 @@ module capbuf_sequencer #(
     newest_bank_sum = {1'b0, newest_bank_offset} + {1'b0, newest_base_bank};
     newest_carry = newest_bank_sum >= 4'(BANKS);
     newest_first_bank = newest_carry ? 3'(newest_bank_sum - 4'(BANKS)) : newest_bank_sum[2:0];
-    newest_beyond = beat_below(newest_row_offset, newest_carry, newest_first_bank, view_bound);
+    newest_beyond = beat_below(newest_row_offset, newest_carry, newest_first_bank, newest_bound);
   end
 
-  assign newest_complete = view_complete;
-  assign newest_hit = |(command_select & newest_check_select);
+  assign newest_hit = |(command_select & newest_select);
   assign newest_servable = newest_lost || newest_complete;
   assign newest_doomed = newest_error || newest_lost || newest_hit || (newest_complete && newest_beyond);
   assign newest_blocked = newest_stream ? written_one[newest_first_bank] : written_zero[newest_first_bank];
@@ -561,6 +607,7 @@ module capbuf_sequencer #(
   logic             any_passed;
   logic             newest_any;
   logic             newest_enters;
+  logic             newest_alone;         // no queued entry passed, and there is a newest one
   logic [DEPTH-1:0] field_select;
 
   // The oldest servable entry always passes, so any servable entry means one
@@ -569,17 +616,18 @@ module capbuf_sequencer #(
   assign newest_any = |newest;
   assign newest_enters = newest_any && (newest_servable || newest_error);
   assign field_select = any_passed ? select_passed : newest;
+  assign newest_alone = !any_passed && newest_any;
   assign select = any_passed ? select_passed : newest & {DEPTH{newest_servable || newest_error}};
   assign enter = !in_service && (any_passed || newest_enters);
 
   logic                   selected_doomed;
   logic                   selected_stream;
-  logic [3:0]             selected_slot_number;
-  logic [3:0]             queued_slot_number;
-  logic [3:0]             newest_slot_number;
   logic [15:0]            selected_slot;
   logic [3:0]             selected_id;
   logic [10:0]            selected_count;
+  logic                   selected_last_held;
+  logic                   selected_last_second;
+  logic                   selected_last_third;
   logic [2:0]             selected_bank;
   logic                   selected_carry;
   logic                   selected_second_carry;
@@ -598,10 +646,11 @@ module capbuf_sequencer #(
     queued_bank = '0;
     queued_carry = 1'b0;
     queued_second_carry = 1'b0;
-    queued_slot_number = '0;
-    newest_slot_number = '0;
     selected_id = '0;
     selected_count = '0;
+    selected_last_held = 1'b0;
+    selected_last_second = 1'b0;
+    selected_last_third = 1'b0;
     selected_row_base = '0;
     for (int i = 0; i < DEPTH; i++) begin
       queued_doomed = queued_doomed | (select_passed[i] & entry_doomed[i]);
@@ -609,10 +658,11 @@ module capbuf_sequencer #(
       queued_bank = queued_bank | ({3{select_passed[i]}} & entry_first_bank[i]);
       queued_carry = queued_carry | (select_passed[i] & entry_carry[i]);
       queued_second_carry = queued_second_carry | (select_passed[i] & entry_second_carry[i]);
-      queued_slot_number = queued_slot_number | ({4{select_passed[i]}} & entry_slot_number[i]);
-      newest_slot_number = newest_slot_number | ({4{newest[i]}} & entry_slot_number[i]);
       selected_id = selected_id | ({4{field_select[i]}} & entry_id[i]);
       selected_count = selected_count | ({11{field_select[i]}} & entry_count[i]);
+      selected_last_held = selected_last_held | (field_select[i] & entry_last_held[i]);
+      selected_last_second = selected_last_second | (field_select[i] & entry_last_second[i]);
+      selected_last_third = selected_last_third | (field_select[i] & entry_last_third[i]);
       selected_row_base = selected_row_base | ({9{field_select[i]}} & entry_row_offset[i]);
     end
 
@@ -632,13 +682,17 @@ module capbuf_sequencer #(
 
     selected_second_bank = bank_after(selected_bank);
 
-    // The slot takes its own select, off the fields' wide one, because the
-    // base row lookup follows it.
-    selected_slot_number = any_passed ? queued_slot_number : newest_slot_number;
-    for (int k = 0; k < 16; k++) begin
-      selected_slot[k] = selected_slot_number == 4'(k);
+    // The base row is looked up by a flat AND-OR over the one-hot slot. With
+    // no entry selected the slot is all zeros, which nothing reads, because no
+    // window enters service then.
+    selected_slot = {16{newest_alone}} & newest_select;
+    for (int i = 0; i < DEPTH; i++) begin
+      selected_slot = selected_slot | ({16{select_passed[i]}} & entry_slot[i]);
     end
-    selected_base_row = slot_base_row[selected_slot_number];
+    selected_base_row = '0;
+    for (int k = 0; k < 16; k++) begin
+      selected_base_row = selected_base_row | ({8{selected_slot[k]}} & slot_base_row[k]);
+    end
   end
 
   // BEAT REGISTER
@@ -706,9 +760,9 @@ module capbuf_sequencer #(
       next_carry <= selected_second_carry;
       next_bank <= selected_second_bank;
       remain <= selected_count;
-      last_held <= selected_count == 11'd0;
-      last_second <= selected_count == 11'd1;
-      last_third <= selected_count == 11'd2;
+      last_held <= selected_last_held;
+      last_second <= selected_last_second;
+      last_third <= selected_last_third;
     end else if (step_state) begin
       row_base <= next_carry ? row_base_above : row_base;
       beat_carry <= 1'b0;
@@ -732,7 +786,6 @@ module capbuf_sequencer #(
   // schedule and the credit count that will hold at G + 1. The grant only
   // selects between them. The row offset is compared with the bound's row
   // once as it is and once plus one, and each beat's carry picks a result.
-  logic        window_complete;
   logic [8:0]  bound_row;
   logic [2:0]  bound_bank;
   logic        window_hit;
@@ -751,9 +804,8 @@ module capbuf_sequencer #(
   (* keep *) logic credits_nonzero;       // the credit checks without the pin, which joins them last
   (* keep *) logic credits_plural;
 
-  assign window_complete = view_complete;
-  assign bound_row = view_bound[11:3];
-  assign bound_bank = view_bound[2:0];
+  assign bound_row = window_bound[11:3];
+  assign bound_bank = window_bound[2:0];
 
   // The rows are compared over groups of three bits, and the hit over groups
   // of four slots. Keep holds the groups, which synthesis would otherwise fold
@@ -824,10 +876,8 @@ module capbuf_sequencer #(
   // registered copy of that grant, so that the grant itself loads only the
   // service state and its copies. The credit checks are registered beside the
   // requests and joined to them in the allocator, so that the credit pin
-  // loads a few registers only. A written target drops both requests. The
-  // shared lookup takes its own copies of the service flag, because the flag
-  // steers about a hundred other loads. Keep stops synthesis from merging the
-  // copies.
+  // loads a few registers only. A written target drops both requests. Keep
+  // stops synthesis from merging the copies.
   (* keep *) logic       credit_kept;
   (* keep *) logic       credit_spent;
   logic [1:0]            advance_stream;
@@ -851,7 +901,7 @@ module capbuf_sequencer #(
       advance_stream[s] = advance_ask && window_stream == 1'(s);
       window_stream_ask[s] = in_service && window_ask && window_stream == 1'(s);
       queued_stream_ask[s] = !in_service && any_passed && !queued_doomed && queued_stream == 1'(s);
-      newest_stream_ask[s] = !in_service && !any_passed && newest_enters && !newest_doomed
+      newest_stream_ask[s] = !in_service && !any_passed && newest_any && newest_servable && !newest_doomed
                              && newest_stream == 1'(s);
     end
     for (int b = 0; b < BANKS; b++) begin
@@ -882,25 +932,24 @@ module capbuf_sequencer #(
     credit_hold <= credit_kept;
   end
 
-  localparam int STATE_BITS = 6;
+  localparam int STATE_BITS = 4;
 
-  (* keep *) logic [STATE_BITS-1:0] state_granted;   // {in_service, view copies, error_issue, step copies}
+  (* keep *) logic [STATE_BITS-1:0] state_granted;   // {in_service, error_issue, step copies}
   (* keep *) logic [STATE_BITS-1:0] state_held;
 
   always_comb begin
     if (rst) begin
-      state_granted = 6'b001000;
-      state_held = 6'b001000;
+      state_granted = 4'b0000;
+      state_held = 4'b0000;
     end else begin
-      state_granted = {!last_now, !last_now, last_now, advance_error && credit_spent, 2'b11};
-      state_held = {hold_in_service, hold_in_service, !hold_in_service, hold_error && credit_kept, 2'b00};
+      state_granted = {!last_now, advance_error && credit_spent, 2'b11};
+      state_held = {hold_in_service, hold_error && credit_kept, 2'b00};
     end
   end
 
   (* keep *)
   always_ff @(posedge clk_core) begin
-    {in_service, view_window, view_newest, error_issue, step, step_state}
-      <= granted ? state_granted : state_held;
+    {in_service, error_issue, step, step_state} <= granted ? state_granted : state_held;
   end
 
   always_ff @(posedge clk_core) begin

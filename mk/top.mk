@@ -82,7 +82,12 @@ top-image: $(TOP_BUILD)/groute.odb
 	klayout -b -nc -r flow/top/image.py -rd definition=$(TOP_BUILD)/groute.def -rd bank_lef=$(TOP_BANK_LEF) \
 		-rd congestion=$(TOP_BUILD)/reports/groute_congestion.rpt -rd width=1800 -rd picture=$(TOP_BUILD)/reports/groute_congestion.png
 
-.PHONY: top-views top-synth top-floorplan top-place top-groute top-image top-check-floorplan top-early FORCE
+# The final layout: cells, banks and the signal routing on M5 to M7.
+top-image-routed: $(TOP_BUILD)/final.def
+	klayout -b -nc -r flow/top/image.py -rd definition=$(TOP_BUILD)/final.def -rd bank_lef=$(TOP_BANK_LEF) -rd routed=1 \
+		-rd width=1800 -rd picture=doc/images/top_routed.png
+
+.PHONY: top-views top-synth top-floorplan top-place top-groute top-image top-image-routed top-check-floorplan top-early FORCE
 top-views: $(foreach corner,ss tt ff,$(TOP_BUILD)/views/capbuf_bank_$(corner).lib) $(TOP_BUILD)/views/capbuf_bank.lef
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/pdn.odb

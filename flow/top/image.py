@@ -19,7 +19,11 @@ options.lefdef_config.region_layer = "REGIONS (101/0)"
 options.lefdef_config.produce_placement_blockages = True
 options.lefdef_config.placement_blockage_layer = "PLACEMENT_BLK (102/0)"
 options.lefdef_config.produce_special_routing = False
-options.lefdef_config.produce_routing = False
+options.lefdef_config.produce_routing = bool(globals().get("routed"))
+options.lefdef_config.produce_via_geometry = False
+options.lefdef_config.produce_obstructions = False
+options.lefdef_config.produce_lef_pins = False
+options.lefdef_config.produce_pins = False
 options.lefdef_config.macro_resolution_mode = 1
 
 view = pya.LayoutView()
@@ -38,8 +42,9 @@ bank_cell.clear(outline)
 die = layout.layer(pya.LayerInfo(202, 0, "DIE"))
 top.shapes(die).insert(top.shapes(outline))
 top.shapes(outline).clear()
-if layout.cell("TAPCELL_ASAP7_75t_R"):
-    layout.cell("TAPCELL_ASAP7_75t_R").clear(outline)
+for cell in layout.each_cell():
+    if re.match(r"(TAPCELL|DECAP|FILLER)", cell.name):
+        cell.clear(outline)
 
 # The fences come from the placement before legalization, which still holds them.
 if globals().get("fences"):
@@ -61,6 +66,11 @@ if globals().get("congestion"):
                                             round(float(x2) / dbu), round(float(y2) / dbu)))
     styles["OVERFLOW"] = (0xe02020, 0)
     styles["OUTLINE"] = (0xb0b0b0, 0)
+
+# With routed set, the signal layers under the cells, the clock's M7 trunk on top.
+if globals().get("routed"):
+    styles.update({"M5": (0x8888d8, 0), "M6": (0x80c080, 0), "M7": (0xe03030, 0)})
+    styles["OUTLINE"] = (0x505050, 0)
 
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")

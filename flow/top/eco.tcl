@@ -65,6 +65,14 @@ set ::clock_tree_built 1
 global_route -start_incremental
 read_sdc constraints/capbuf/func.sdc
 set_propagated_clock [all_clocks]
+# CLOCK BALANCE
+# The extracted wires moved the west column's registers about 100 ps earlier than the global-route
+# estimate that the route stage balanced on, so the regions are matched once more on the extraction. New
+# delay buffers are new cells and the line ends' nets are routed again with them.
+source flow/top/groute_clock_balance.tcl
+set balance_feeds [groute_clock_balance::once $build/reports/eco_clock_balance.txt]
+puts "clock balance: [llength $balance_feeds] regions changed"
+
 puts "before repair, functional mode: setup [setup_by_corner]"
 repair_design
 set setup_limit [expr {[info exists ::env(TOP_ECO_SETUP_ITERATIONS)] ? $::env(TOP_ECO_SETUP_ITERATIONS) : 300}]
@@ -120,6 +128,9 @@ foreach inst $changed_cells {
     if {$net eq "NULL" || [$net isSpecial]} continue
     dict set changed_nets [$net getName] $net
   }
+}
+foreach net $balance_feeds {
+  dict set changed_nets [$net getName] $net
 }
 dict for {name net} $changed_nets {
   if {[$net getWire] ne "NULL"} {

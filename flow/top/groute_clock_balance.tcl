@@ -165,9 +165,55 @@ proc groute_clock_balance::measure {heads} {
   return [list [dict map {corner value} $means {expr {1e12 * $value}}] $offsets]
 }
 
+# The delay buffers to add (positive) or take away (negative) in each region, from one measurement: a
+# list of {region head count}, with a line a region written to the channel.
+proc groute_clock_balance::choose {channel heads means offsets} {
+  variable step_ss
+  set step_ff [expr {$step_ss * [dict get $means FF] / [dict get $means SS]}]
+  set moves {}
+  dict for {region offset} $offsets {
+    if {![dict exists $offset SS] || ![dict exists $offset FF]} continue
+    # The count that leaves the smaller of the two corners' offsets: the delay buffers and the regions'
+    # wires do not scale alike from SS to FF, and a west region read -68 ps at SS and +18 ps at FF.
+    set head [dict get $heads $region]
+    set chain [delays $region $head]
+    set count 0
+    set best ""
+    for {set k [expr {-[llength $chain]}]} {$k <= 20} {incr k} {
+      set worst [expr {max(abs([dict get $offset SS] - $k * $step_ss), abs([dict get $offset FF] - $k * $step_ff))}]
+      if {$best eq "" || $worst < $best - 0.5 || ($worst < $best + 0.5 && abs($k) < abs($count))} {
+        set best $worst
+        set count $k
+      }
+    }
+    puts $channel [format "  %-11s %5d registers, mean minus region SS %+6.1f ps, FF %+6.1f ps, %d delay buffers, %+d" \
+      $region [dict get $offset count] [dict get $offset SS] [dict get $offset FF] [llength $chain] $count]
+    if {$count != 0} { lappend moves [list $region $head $count] }
+  }
+  flush $channel
+  return $moves
+}
+
+# Adds and takes away the chosen delay buffers; tag makes the new names unique. Returns the line ends'
+# output nets, whose loads changed.
+proc groute_clock_balance::apply {moves tag} {
+  set feeds {}
+  foreach move $moves {
+    lassign $move region head count
+    set line [line_end $region $head]
+    lappend feeds [[$line findITerm Y] getNet]
+    for {set k 0} {$k < $count} {incr k} {
+      add_delay $line $head clock_gdelay_${region}_${tag}_$k
+    }
+    for {set k 0} {$k < -$count} {incr k} {
+      remove_delay $region $line
+    }
+  }
+  return $feeds
+}
+
 # Rounds of measure and change; each change is routed again before the next measurement.
 proc groute_clock_balance::run {report} {
-  variable step_ss
   variable rounds
   set channel [open $report w]
   set heads [heads]
@@ -175,41 +221,11 @@ proc groute_clock_balance::run {report} {
   for {set round 0} {$round <= $rounds} {incr round} {
     estimate_parasitics -global_routing
     lassign [measure $heads] means offsets
-    set step_ff [expr {$step_ss * [dict get $means FF] / [dict get $means SS]}]
     puts $channel [format "round %d: mean of the registers SS %.1f ps, FF %.1f ps" $round [dict get $means SS] [dict get $means FF]]
-    set moves {}
-    dict for {region offset} $offsets {
-      if {![dict exists $offset SS] || ![dict exists $offset FF]} continue
-      # The count that leaves the smaller of the two corners' offsets: the delay buffers and the regions'
-      # wires do not scale alike from SS to FF, and a west region read -68 ps at SS and +18 ps at FF.
-      set head [dict get $heads $region]
-      set chain [delays $region $head]
-      set count 0
-      set best ""
-      for {set k [expr {-[llength $chain]}]} {$k <= 20} {incr k} {
-        set worst [expr {max(abs([dict get $offset SS] - $k * $step_ss), abs([dict get $offset FF] - $k * $step_ff))}]
-        if {$best eq "" || $worst < $best - 0.5 || ($worst < $best + 0.5 && abs($k) < abs($count))} {
-          set best $worst
-          set count $k
-        }
-      }
-      puts $channel [format "  %-11s %5d registers, mean minus region SS %+6.1f ps, FF %+6.1f ps, %d delay buffers, %+d" \
-        $region [dict get $offset count] [dict get $offset SS] [dict get $offset FF] [llength $chain] $count]
-      if {$count != 0} { lappend moves [list $region $head $count] }
-    }
-    flush $channel
+    set moves [choose $channel $heads $means $offsets]
     if {$round == $rounds || ![llength $moves]} break
     global_route -start_incremental
-    foreach move $moves {
-      lassign $move region head count
-      set line [line_end $region $head]
-      for {set k 0} {$k < $count} {incr k} {
-        add_delay $line $head clock_gdelay_${region}_${round}_$k
-      }
-      for {set k 0} {$k < -$count} {incr k} {
-        remove_delay $region $line
-      }
-    }
+    apply $moves $round
     detailed_placement
     global_route -end_incremental
   }
@@ -219,4 +235,19 @@ proc groute_clock_balance::run {report} {
   # tree. A placement estimate clears them; the global-route estimate follows.
   estimate_parasitics -placement
   estimate_parasitics -global_routing
+}
+
+# One round on the parasitics that the session holds (the ECO round's extraction of the routed database),
+# inside the caller's incremental global route; the caller legalizes the new cells and routes their nets
+# and the returned line ends' output nets again.
+proc groute_clock_balance::once {report} {
+  set channel [open $report w]
+  set heads [heads]
+  if {![dict size $heads]} { error "clock balance: no region heads named clock_REGION_buffer" }
+  lassign [measure $heads] means offsets
+  puts $channel [format "extracted: mean of the registers SS %.1f ps, FF %.1f ps" [dict get $means SS] [dict get $means FF]]
+  set moves [choose $channel $heads $means $offsets]
+  set feeds [apply $moves eco]
+  close $channel
+  return $feeds
 }

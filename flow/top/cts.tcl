@@ -324,6 +324,8 @@ set tree_nets [concat [lmap region [dict keys $heads] {string cat clock_ $region
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
   -repair_clock_nets -apply_ndr none -no_insertion_delay
+source flow/top/clock_pins.tcl
+clock_pins::reconnect
 
 # CLOCK SINKS
 set_propagated_clock [all_clocks]

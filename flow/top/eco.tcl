@@ -65,6 +65,12 @@ set ::clock_tree_built 1
 global_route -start_incremental
 read_sdc constraints/capbuf/func.sdc
 set_propagated_clock [all_clocks]
+# OPEN CLOCK PINS
+# A database from a tree built before the stage checked its clock pins may hold gate clones without a
+# clock; they join their siblings' nets here and are routed with the changed nets.
+source flow/top/clock_pins.tcl
+set clock_pin_nets [clock_pins::reconnect]
+
 # CLOCK BALANCE
 # The extracted wires moved the west column's registers about 100 ps earlier than the global-route
 # estimate that the route stage balanced on, so the regions are matched once more on the extraction. New
@@ -129,7 +135,7 @@ foreach inst $changed_cells {
     dict set changed_nets [$net getName] $net
   }
 }
-foreach net $balance_feeds {
+foreach net [concat $balance_feeds $clock_pin_nets] {
   dict set changed_nets [$net getName] $net
 }
 dict for {name net} $changed_nets {

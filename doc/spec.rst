@@ -486,3 +486,15 @@ The RTL change is a patch in eco/, which the build applies to a copy of the
 sources. The partitions and the clock tree stay frozen, at most 400 top cells
 are added or moved, and new flops join existing clock leaves and scan chains.
 The ECO is proved equivalent to the patched RTL.
+
+RTL freeze
+----------
+
+The A0 RTL is frozen at commit 857138e. Those sources were placed within 5%
+of the period and routed in the fifth top pass, whose routed database was
+streamed to GDS and signed off. From the freeze on, an RTL change needs a
+reason from a report, a review finding or a failing test, and each one is
+listed here with that reason.
+
+The top outline that this floorplan gives, with each bank at 52% utilization
+at the start of its flow, is 1,266 x 452 um, or 572,232 um2.

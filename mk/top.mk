@@ -82,7 +82,12 @@ top-image: $(TOP_BUILD)/groute.odb
 	klayout -b -nc -r flow/top/image.py -rd definition=$(TOP_BUILD)/groute.def -rd bank_lef=$(TOP_BANK_LEF) \
 		-rd congestion=$(TOP_BUILD)/reports/groute_congestion.rpt -rd width=1800 -rd picture=$(TOP_BUILD)/reports/groute_congestion.png
 
-.PHONY: top-views top-synth top-floorplan top-place top-groute top-image top-check-floorplan top-early FORCE
+# The final layout: cells, banks and the signal routing on M5 to M7.
+top-image-routed: $(TOP_BUILD)/final.def
+	klayout -b -nc -r flow/top/image.py -rd definition=$(TOP_BUILD)/final.def -rd bank_lef=$(TOP_BANK_LEF) -rd routed=1 \
+		-rd width=1800 -rd picture=doc/images/top_routed.png
+
+.PHONY: top-views top-synth top-floorplan top-place top-groute top-image top-image-routed top-check-floorplan top-early FORCE
 top-views: $(foreach corner,ss tt ff,$(TOP_BUILD)/views/capbuf_bank_$(corner).lib) $(TOP_BUILD)/views/capbuf_bank.lef
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/pdn.odb
@@ -103,10 +108,10 @@ TOP_BANK_LIBS = $(TOP_BANK_LIB) $(TOP_BANK_VIEWS)/capbuf_bank_ff.lib
 TOP_STAGE = cd $(TOP_ROOT) && TOP_BUILD_DIR=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) TOP_BANK_LEF=$(TOP_BANK_LEF) \
 	TOP_BANK_LIB=$(TOP_BANK_LIB) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit -log
 
-$(eval $(call top_stamp,cts,$(TOP_BUILD)/scan.odb $(TOP_BANK_LIBS) flow/top/cts.tcl $(TOP_MODES)))
+$(eval $(call top_stamp,cts,$(TOP_BUILD)/scan.odb $(TOP_BANK_LIBS) flow/top/cts.tcl flow/top/clock_pins.tcl $(TOP_MODES)))
 $(eval $(call top_stamp,route,$(TOP_BUILD)/cts.odb $(TOP_BANK_LIBS) flow/top/route.tcl flow/top/groute_clock_balance.tcl flow/top/routing_layers.tcl $(TOP_MODES)))
 $(eval $(call top_stamp,routed,$(TOP_BUILD)/route.odb $(TOP_BANK_LIBS) flow/top/final.tcl $(TOP_MODES)))
-$(eval $(call top_stamp,eco,$(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.spef $(TOP_BANK_LIBS) flow/top/eco.tcl flow/top/routing_layers.tcl $(TOP_MODES)))
+$(eval $(call top_stamp,eco,$(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.spef $(TOP_BANK_LIBS) flow/top/eco.tcl flow/top/clock_pins.tcl flow/top/groute_clock_balance.tcl flow/top/routing_layers.tcl $(TOP_MODES)))
 $(eval $(call top_stamp,final,$(TOP_BUILD)/eco.odb $(TOP_BANK_LIBS) flow/top/final.tcl $(TOP_MODES)))
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/stamps/cts.sha

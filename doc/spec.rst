@@ -165,10 +165,11 @@ pipelined. It is shortened by structure:
   at the end. A window that has waited in the queue for a cycle is decoded a
   cycle ahead into registers of its own, from the view that the scoreboard
   forms for the coming edge. Only a window accepted at the last edge is
-  decoded in the cycle, through the lookup that the window in service uses
-  otherwise.
+  decoded in the cycle, through lookups of its own from one-hot copies of
+  its slot.
 * The allocator keeps its own registered copy of each reader's grant beside
-  the arbiters, and selects each reader's request with it. What remains in
+  the arbiters, held for each half of the targets in both polarities, and
+  selects each reader's request with it. What remains in
   the loop is that 2:1 select, the 8-way round robin, whose order is formed
   from its pointer register alone, and the OR of the 16 grants of a reader.
   All of it lies inside the allocator, and the grant travels to the reader
@@ -492,9 +493,19 @@ RTL freeze
 
 The A0 RTL is frozen at commit 857138e. Those sources were placed within 5%
 of the period and routed in the fifth top pass, whose routed database was
-streamed to GDS and signed off. From the freeze on, an RTL change needs a
-reason from a report, a review finding or a failing test, and each one is
-listed here with that reason.
+streamed to GDS and run through sign-off. From the freeze on, an RTL change
+needs a reason from a report, a review finding or a failing test, and each
+one is listed here with that reason.
+
+============================================ ==============================================================
+Change                                       Reason
+============================================ ==============================================================
+read cluster and allocator timing rework,    placement report of the frozen RTL: 4.5 to 37 ps on the paths
+no change at any port or in any cycle        that must keep the 150 ps B0 reserve (*Top A0, placement
+                                             within 5% of the period*; *Top A0, the B0 timing reserve in
+                                             the read cluster*)
+============================================ ==============================================================
+
 
 The top outline that this floorplan gives, with each bank at 52% utilization
 at the start of its flow, is 1,266 x 452 um, or 572,232 um2.

@@ -45,3 +45,6 @@ top_a0_place6,e18962f,capbuf,global_route,-0.320,-63.67,0.018,14938,,,,"five rou
 top_a0_route3,4bad166,capbuf,cts,-0.131,-74.19,-0.0327,,,,,"reworked tree (west lines from the trunk, delays ahead of every load of a line, banks' earliest register); FF setup +0.077, hold -0.018; 5238 hold buffers"
 top_a0_route3,fbd97bd,capbuf,global_route,-0.463,-285.94,-0.031,0,,,,"before repair, after the regions' balance on global-route parasitics; FF hold -0.065; 36 of 4730 port registers beyond 55.6 ps at SS, none at FF; repair stopped with EST-0104"
 top_a0_route3,fbd97bd,capbuf,detail_route,-0.552,-508.82,-0.0824,0,0,15690,100840,"routed database filled and extracted, no repair after global route, no ECO; hold -0.073 SS and -0.082 FF; 7332 slew violations"
+top_a0_signoff,afa6d25,capbuf,eco,,,,,,,,"ECO round on the routed database stopped in detailed routing: 12950 cells and 23406 nets changed, 67347 router violations at 80% of the first iteration, 45.5 GB"
+top_a0_signoff,44c02b8,capbuf,signoff,-0.552,-509,-0.0824,,,,100840,"sign-off of the routed database without drc: setup -0.552 SS, hold -0.074 SS and -0.082 FF, 7241 slew violations; two gate clones without a clock"
+top_a0_reserve,b15de0b,capbuf,place,-0.031,-0.058,,,,,72462,"reserve rework, A0: reader to reader +1.5 ps, view +5.6, allocator +158.5, bound +186.3; B0 placed beside it +0.1 ps WNS"

@@ -1,0 +1,106 @@
+Top A0, fifth pass: ECO trial and sign-off
+==========================================
+
+The fifth pass (runs/top_a0_route3.rst) routed the frozen RTL with no router
+or antenna violation. This record covers the ECO round that was tried on its
+routed database, a defect of the tree that the sign-off run found, and the
+sign-off run itself, which was made on the routed database ahead of the ECO
+round (``signoff run signoff/capbuf.toml -D stage=routed``).
+
+ECO round, stopped in detailed routing
+--------------------------------------
+
+``flow/top/eco.tcl`` of commit afa6d25 ran on ``routed.odb`` and its
+extraction, 12 threads. The regions of the tree were first matched once more
+on the extraction, which moved the west column by three and four delay
+buffers::
+
+  extracted: mean of the registers SS 1403.0 ps, FF 832.6 ps
+    west_south    522 registers, mean minus region SS  +58.7 ps, FF +108.1 ps, 29 delay buffers, +3
+    west_north    512 registers, mean minus region SS  +80.0 ps, FF  +97.2 ps, 27 delay buffers, +4
+
+================================= ============================= =========================
+Step                              Changes                       Worst slack after
+================================= ============================= =========================
+before repair                                                   setup -516.7 ps SS
+slew repair                       2,996 buffers, 947 resized
+setup repair                      3,406 resized, 32 buffers     setup -489.8 ps SS
+hold repair, functional mode      1,999 hold buffers            hold -59.5 ps SS, -82.4 ps FF
+hold repair, shift mode           3,810 hold buffers            hold +9.1 ps SS, +5.0 ps FF
+================================= ============================= =========================
+
+The repairs could not judge their own work. With the routed database's SPEF
+loaded, the resizer has no estimate for the nets that it changes
+(``EST-0027 no estimated parasitics``): a buffered net keeps its old
+parasitics, so the worst setup path (an ``INVx4`` driving 123 fF of wire into
+bank 7's read row, 1.40 ns of wire delay) read the same after 2,500 setup
+iterations. The functional hold miss at bank 3's write inputs did not move
+either, with setup short on the same paths.
+
+The round changed 12,950 cells and 23,406 nets. The incremental global route
+of those nets took 1 h 20 min on one thread, and the detailed router then
+stood at 67,347 violations at 80% of its first iteration after 57 minutes, at
+45.5 GB of the machine's 47 GB. The run was stopped there, to leave memory
+and time for the sign-off run.
+
+For the next pass, the buffering belongs in the route stage, after global
+route, where the committed stage now repairs; the ECO round must stay small
+(hold buffers and sizing), since every changed net costs the router a great
+deal here.
+
+Gate clones without a clock
+---------------------------
+
+The sign-off run's structure and equivalence checks found two gate clones
+whose clock pins have no net: ``u_entry_gate.u_cell_3`` of reader 4's queue
+entry 0 and ``u_command_gate.u_cell_3`` of scoreboard slot 3, so that their
+four flops (``id_q[0]``, ``id_q[2]``, ``stream_decode_q``,
+``stream_newest_q``) have no clock in this database. A run of the tree stage
+stopped at each step showed that both pins were connected before
+``clock_tree_synthesis`` and open after it. The tree and ECO stages now run
+``flow/top/clock_pins.tcl`` after the builder, which connects an open clone
+to the clock net of the nearest clone of the same gate and stops on any
+other open clock pin; on this pass's tree database it connected the two
+clones to leaves 17 and 31 um away. ``tests/cases/clock_pins/open_pins.tcl``
+shows it doing so and stopping on an opened flop. The routed database of
+this pass predates the fix.
+
+Sign-off of the routed database
+-------------------------------
+
+``signoff run signoff/capbuf.toml -D stage=routed -j 8`` on ``routed.odb``
+and ``routed.gds`` (streamed by hand with the GDS stage's command from
+``routed.def``), commit 44c02b8, every check but drc. A first attempt beside
+the ECO round was stopped by the kernel for memory. The eight random
+gate-level runs on the routed netlist were stopped after 45 minutes, when
+each had reported a few dozen failures at lane 4; the check counts them as
+failed.
+
+RUN_TABLE_PLACEHOLDER
+
+The gate clones without a clock explain structure, equivalence, the
+crossing check's four registers, every gate-level failure (all at lane 4,
+where reader 4's entry 0 holds its window id in two of those flops) and the
+workload failure that leaves power and IR without a figure. Setup and slew
+come from the long nets that no repair after global route has buffered.
+
+Own checks on the same database and netlist:
+
+======================= ==================================================================
+Check                   Result
+======================= ==================================================================
+final layout            pass: SLVT 0 of 143,328 cells, channels 9.70 to 10.13 um, nothing
+                        in the keep-out, die 1,266 x 452 um, 23.4% utilization
+flat timing (9 runs)    fail: functional setup -1,154 ps SS, -946 ps TT, -778 ps FF
+                        (allocator to bank 7's read row flop); hold -54 ps SS, -84 ps FF,
+                        -139 ps in the shift mode at FF; inside the banks setup and hold
+                        stay positive
+scan shift              fail: 15 of 17 chains; chains 2 and 6 pass the unclocked flops;
+                        the run with two scan inputs swapped fails as it must
+top clock report        as recorded for this database in *Top A0, third route*: port
+                        registers spread 157 ps at SS, 838 beyond 55.6 ps
+======================= ==================================================================
+
+Not run: drc (a separate run was stopped twice by the kernel for memory; it
+needs over an hour alone at the rate measured), IR split (the top's report
+has no IR figure), and the ECO round to its end.

@@ -10,34 +10,39 @@ Revision A0 is the base; revision B0 (early read) is a functional ECO on it.
 
 ![Routed bank partition](doc/images/bank_routed.png)
 
-The placed top (banks in blue, keep-out in green, fences in orange; the
-diagonal stripes are the lane links, dealt row by row) is in
-`doc/images/top_placed.png`.
+![Routed top, fifth pass](doc/images/top_routed.png)
+
+The routed top of the fifth pass shows the banks in blue and the signal
+routing on M5 in violet, M6 in green and M7 in red. Its placement, with the
+fences, is in `doc/images/top_placed.png`.
 
 The design is **not signed off**. The bank partition passed its full
 sign-off (`signoff run signoff/capbuf_bank.toml`: SIGNOFF PASS, 27 checks,
-runs/bank_a0_signoff3.rst). The top level was last routed in its fourth
-pass, with no router or antenna violation, and streamed to GDS
-(runs/top_a0_place4.rst, runs/top_a0_route2.rst). That pass misses timing
-(setup by 858 ps at SS, hold by 158 ps, 13,723 slew violations, port skew
-222 ps) and IR drop (2.69% against the top's 2%). Refilled by the current
-final stage, it passes structure and lvs; its sign-off run also passed
-lock, design, bench, coverage, mutants, gatesim, placement, macros, grid,
-antenna, power, parasitics, corners, sdc, constrained and exceptions. The
-misses stand in `signoff/pending` with their figures.
+runs/bank_a0_signoff3.rst). The top level's A0 RTL is frozen at commit
+857138e (doc/spec.rst, section RTL freeze). Those sources were routed in the
+fifth pass with no router or antenna violation (runs/top_a0_route3.rst),
+streamed to GDS and run through sign-off on the routed database, ahead of
+any ECO round (runs/top_a0_signoff.rst). That run passed lock, design,
+bench, coverage, mutants, placement, grid, parasitics and corners. Setup
+misses by 552 ps at SS (the allocator's read rows into bank 7, unbuffered
+after routing) and hold by 82 ps at FF (stream 0's write bus into bank 3),
+with 7,241 slew violations. The tree builder left two gate clones without a
+clock, so four flops of the read cluster have none. That fails structure,
+equivalence, the gate-level runs at lane 4, and the workload that power and
+IR need. The tree and ECO stages now connect such clones, which takes effect
+at the next routed pass. The misses stand in `signoff/pending` with their
+figures.
 
-The RTL has changed since that route. With the reworked scoreboard, grant
-loop, resets and lane chains, the top places at -46 ps of setup slack at SS
-(5% of the period is -56 ps; runs/top_a0_place6.rst), against -978 ps
-before. This RTL is routed in a fifth pass (runs/top_a0_route3.rst): scan
-pins gated by `scan_en`, a reworked clock tree whose regions are matched
-again on global-route parasitics, global routing without overflow, and
-detailed routing with no router or antenna violation. That route started
-from the global route without repair on its parasitics, and on its
-extracted parasitics setup misses by 552 ps at SS and hold by 82 ps, with
-7,332 slew violations; its ECO round, final stage, GDS and sign-off run
-have not run yet. On global-route parasitics 36 of its 4,730 port registers
-lie beyond sign-off's 55.6 ps of the mean arrival at SS and none at FF.
+An ECO round on that routed database was tried and stopped in detailed
+routing (12,950 cells and 23,406 nets changed, 45.5 GB), so the buffering is
+left to the route stage, after global routing, for the next pass.
+
+After the freeze, the read cluster was reworked for the B0 timing reserve,
+with no change at any port or in any cycle (runs/top_a0_reserve.rst). At
+placement the top reads -30.9 ps at SS in A0 and +0.1 ps with the B0 patch.
+The reserve of 150 ps is met from the allocator and into the judgement bound,
+and missed between the readers (+1.5 ps) and from the scoreboard's view
+(+5.6 ps).
 
 Where `signoff` does not measure something, the project's own checks stand
 beside it: `scripts/fourstate.sh` (four-state reset), `make scan-shift-bank`
@@ -53,19 +58,17 @@ drop against its share). Each is seen to fail on a planted bad input
 Figures come from the runs named in the last column, each listed in
 `runs/runs.csv` with its commit; "bank sign-off" is the full `signoff run` of
 the bank (runs/bank_a0_signoff3.rst), "bench" the top's bench under
-`signoff run --only bench` on the same sources, "top pass 3" and "top
-pass 4" the top's third and fourth passes (runs/top_a0_place3.rst,
-runs/top_a0_route2.rst), "top placement 5" the placement of the reworked
-read cluster (runs/top_a0_place5.rst), "top placement 6" the placement of
-the current RTL (runs/top_a0_place6.rst), "top pass 5 routed" its routed
-database before the ECO round, built by the scripts of commit fbd97bd,
-detailed routing started from the saved global route
-(runs/top_a0_route3.rst).
+`signoff run --only bench` on the same sources, "top pass 4" the top's fourth
+pass (runs/top_a0_route2.rst), "top placement 6" the placement of the frozen
+RTL (runs/top_a0_place6.rst), "top pass 5 sign-off" the sign-off run of the
+fifth pass's routed database, before any ECO round, at commit 44c02b8
+(runs/top_a0_route3.rst, runs/top_a0_signoff.rst), and "reserve rework" the
+placement of the reworked read cluster (runs/top_a0_reserve.rst).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| `clk_core` 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | bank: +10.8 ps after routing; top: -858 ps on final parasitics of pass 4; current RTL -46 ps placed (within 5% of the period), -552 ps routed before the ECO round (allocator to bank 7, bank 0 through the lane chains); not met | bank sign-off; top pass 4; top placement 6; top pass 5 routed |
-| hold at SS and FF, 8 ps uncertainty | bank: +3.8 ps SS, +0.4 ps FF; top: -158 ps SS, -128 ps FF on final parasitics of pass 4; current RTL -73 ps SS, -82 ps FF routed before the ECO round (write bus into bank 3) | bank sign-off; top pass 4 sign-off; top pass 5 routed |
+| `clk_core` 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | bank: +10.8 ps after routing; top: -46 ps placed (frozen RTL, within 5% of the period), -31 ps placed after the reserve rework; -552 ps routed at SS, -432 ps TT, -369 ps FF (allocator to bank 7's read rows, unbuffered after routing); not met | bank sign-off; top placement 6; reserve rework; top pass 5 sign-off |
+| hold at SS and FF, 8 ps uncertainty | bank: +3.8 ps SS, +0.4 ps FF; top routed: -74 ps SS (a request pin), -82 ps FF (stream 0's write bus into bank 3); not met | bank sign-off; top pass 5 sign-off |
 | `clk_fabric` 300 MHz, 100 ps setup uncertainty | AHB paths met at placement | top pass 3 |
 | aggregate throughput, at least 6 beats per cycle | 7.969 | bench `workload` |
 | one reader, at least 0.99 beats per cycle | 1.000 | bench `workload` |
@@ -74,12 +77,12 @@ detailed routing started from the saved global route
 | partition utilization 52% at start | 51.7% at start, 53.9% routed | bank sign-off, `make check-final-bank` |
 | channels at most 12 um, away from the keep-out | 9.7 to 10.1 um; nearest channel 25 um from the keep-out | `scripts/check_top_floorplan.tcl` |
 | keep-out 30 x 30 um, no cells, no routing below M5 | placement blockage and M1 to M4 obstructions | `scripts/check_top_floorplan.tcl` |
-| partitions on M1 to M6, top on M1 to M7 | bank routed on M2 to M6; top routed on M2 to M7 with no router or antenna violation (pass 4, and pass 5 on the current RTL) | bank sign-off; top pass 4; top pass 5 routed |
-| SLVT at most 25% of cells | bank 0% (RVT and LVT only); top RVT and LVT only | `make check-final-bank`; top pass 4 |
-| static IR drop at most 3% per rail (bank 1%, top 2%) | bank 0.33% at 5 mW per SRAM; top 2.69% VDD and 2.64% VSS flat, worst inside the middle banks (not met; the M8 straps are now twice as dense, not yet measured) | bank sign-off; top pass 4 sign-off |
-| planned cells: 38,000 per bank, 36,000 at top (at most 1.5 times) | bank 7,382 logic cells; top 72,740 in the current synthesized netlist (over 54,000) | bank sign-off; top placement 6 |
-| about 170,000 placed cells | 193,000: 8 x 11,750 in the routed banks and 99,043 in the routed top (without taps and fill) | bank sign-off; top pass 4 |
-| B0 patch at most 400 top cells | about 120 gates changed by hand estimate, no flop; about 240 cells when the changed units are synthesized | scoreboard rework |
+| partitions on M1 to M6, top on M1 to M7 | bank routed on M2 to M6; top routed on M2 to M7 with no router or antenna violation | bank sign-off; top pass 5 sign-off |
+| SLVT at most 25% of cells | bank 0% (RVT and LVT only); top 0 of 143,328 cells | `make check-final-bank`; `check_final_layout.tcl` on top pass 5 |
+| static IR drop at most 3% per rail (bank 1%, top 2%) | bank 0.33% at 5 mW per SRAM; top not measured on pass 5 (its workload fails on the routed netlist, see the unclocked clones); 2.69% on pass 4 | bank sign-off; top pass 5 sign-off; top pass 4 |
+| planned cells: 38,000 per bank, 36,000 at top (at most 1.5 times) | bank 7,382 logic cells; top 72,656 in the frozen RTL's netlist, 72,462 after the reserve rework (over 54,000) | bank sign-off; top pass 5 sign-off; reserve rework |
+| about 170,000 placed cells | 194,840: 8 x 11,750 in the routed banks and 100,840 in the routed top (without taps and fill) | bank sign-off; top pass 5 sign-off |
+| B0 patch at most 400 top cells | no measurable growth when synthesized (72,465 against 72,462 logic cells); not yet applied as an ECO | reserve rework |
 
 ## Mutants
 
@@ -134,6 +137,8 @@ Debian's `rumur` and a C compiler; `python3 -m pytest` runs the model tests.
 | `make top-place`, `make top-scan`, `make top-cts`, `make top-route`, `make top-final`, `make top-gds` | the top's stages, each from the previous stage's database |
 | `make flat-timing`, `make top-clock-report`, `make check-final-top` | the top's own checks on its final database |
 | `make ir-split` | each level's IR drop from its sign-off report against its share |
+| `make grant-reserve` | the B0 reserve's four path groups on a placed top (`CHECK_DB`, default `build/top/place.odb`) |
+| `make top-image-routed` | the routed top's picture from the final DEF |
 | `make scan-shift-bank`, `make scan-shift-top` | scan shift simulation of a level's final netlist |
 | `make b0-rtl` | applies the B0 patch to a copy of the RTL under `build/b0/` |
 

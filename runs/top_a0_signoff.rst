@@ -76,7 +76,53 @@ gate-level runs on the routed netlist were stopped after 45 minutes, when
 each had reported a few dozen failures at lane 4; the check counts them as
 failed.
 
-RUN_TABLE_PLACEHOLDER
+The checks in the order that they reported, each with its first failing
+items, as the run printed them (trimmed)::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  design       14 of 14 items passed, 64 s
+  OPEN  size         1 of 2 items passed, 67 s
+        fail cells: 72656 cells (at most 54000), buffers and ties aside; 36000 planned
+  PASS  bench        16 of 16 items passed, 124 s
+  FAIL  structure    6 of 7 items passed, 137 s
+        fail undriven: 2 undriven nets and pins not listed under [[allow]] what = "undriven": u_read_cluster.g_reader[4].u_sequencer.g_entry[0].u_entry_gate.u
+  PASS  coverage     3 of 3 items passed, 201 s
+  N/A   antenna      the kit has no antenna rules
+  OPEN  equiv        5 of 6 items passed, 356 s
+        fail clocks: 4 of 13743 registers' clocks and edges differ from the synthesised netlist: u_read_cluster.g_reader[4].u_sequencer.g_entry[0].id_q[0], u_
+  FAIL  gatesim      13 of 24 items passed, 3484 s
+        fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL 1025 failures, after: FAIL workload: edge 3022: lane 4: beat with id 1 but 
+        fail final/test=trace: fails from seed1, seed2, seed3, ones: BENCH FAIL 19585 failures, after: FAIL trace: edge 3321: case basic: edge 307 lane 4: exp
+  OPEN  rtl          4 of 6 items passed, 3645 s
+        fail registers: 4233 of 13675 registers' next states differ from the RTL: u_read_cluster.ask_hold, u_read_cluster.g_reader[0].u_sequencer.next_bank, u
+        fail clocks: 4 of 13619 registers' clocks and edges differ from the RTL: u_read_cluster.g_reader[4].u_sequencer.g_entry[0].id_q[0], u_read_cluster.g_r
+  PASS  mutants      2 of 2 items passed, 3681 s
+  OPEN  crossings    8 of 10 items passed, 4392 s
+        fail clocked/func: 4 registers whose clock pin can switch and takes no clock of the SDC: u_read_cluster.g_reader[4].u_sequencer.g_entry[0].id_q[0], u_
+        fail clocked/capture: 4 registers whose clock pin can switch and takes no clock of the SDC: u_read_cluster.g_reader[4].u_sequencer.g_entry[0].id_q[0],
+  PASS  placement    4 of 4 items passed, 5196 s
+  PASS  grid         7 of 7 items passed, 6004 s
+  PASS  parasitics   3 of 3 items passed, 6847 s
+  OPEN  electrical   7 of 19 items passed, 6848 s
+        fail slew/func/SS: 7241 pins over; worst _094881_/A 2.301 ns (at most 0.32), _094882_/B 2.289 ns (at most 0.32)
+        fail slew/func/TT: 2878 pins over; worst _094881_/A 2.075 ns (at most 0.32), _094882_/B 2.064 ns (at most 0.32)
+  OPEN  slack        45 of 60 items passed, 6851 s
+        fail output_setup/func/SS: -0.22573 ns (at least 0), reader_enable[3]$_DFF_P_/QN to rdreq3_ready; 2 of 2146 endpoints miss, by 0.2767 ns in all
+        fail setup/func/SS: -0.55211 ns (at least 0), u_read_cluster.u_allocator.read_row[116]$_DFF_P_/QN to gen_bank[7].u_bank/rd0_row[4]; 2917 of 33383 endp
+  PASS  corners      14 of 14 items passed, 6852 s
+  ERROR power        0 of 1 items passed, 7016 s
+        error run: the workload test=workload fails on the final netlist: BENCH FAIL 1025 failures, after: FAIL workload: edge 3022: lane 4: beat with id 0 bu
+  OPEN  ir           0 of 1 items passed, 7016 s
+        error run: the workload test=workload fails on the final netlist: BENCH FAIL 1025 failures, after: FAIL workload: edge 3022: lane 4: beat with id 0 bu
+  PASS  macros       7 of 7 items passed, 9433 s
+
+When this record was written, after 2 h 45 min, the run was still in the
+timing audits of the capture and shift modes (the functional one had taken
+38 minutes), and routing, lvs, sdc, constrained, exceptions, clocks, levels,
+goals, faults and record had not reported. Its out folder and the report
+that it writes at its end are therefore not part of this record.
 
 The gate clones without a clock explain structure, equivalence, the
 crossing check's four registers, every gate-level failure (all at lane 4,

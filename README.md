@@ -22,8 +22,10 @@ runs/bank_a0_signoff3.rst). The top level's A0 RTL is frozen at commit
 857138e (doc/spec.rst, section RTL freeze). Those sources were routed in the
 fifth pass with no router or antenna violation (runs/top_a0_route3.rst),
 streamed to GDS and run through sign-off on the routed database, ahead of
-any ECO round (runs/top_a0_signoff.rst). That run passed lock, design,
-bench, coverage, mutants, placement, grid, parasitics and corners. Setup
+any ECO round (runs/top_a0_signoff.rst). By the time of that record the
+run had passed lock, design, bench, coverage, mutants, placement, grid,
+macros, parasitics and corners, and routing, lvs, the constraint checks and
+clocks had not yet reported; drc did not run. Setup
 misses by 552 ps at SS (the allocator's read rows into bank 7, unbuffered
 after routing) and hold by 82 ps at FF (stream 0's write bus into bank 3),
 with 7,241 slew violations. The tree builder left two gate clones without a

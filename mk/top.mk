@@ -111,7 +111,8 @@ TOP_STAGE = cd $(TOP_ROOT) && TOP_BUILD_DIR=$(TOP_BUILD) TOP_THREADS=$(TOP_THREA
 $(eval $(call top_stamp,cts,$(TOP_BUILD)/scan.odb $(TOP_BANK_LIBS) flow/top/cts.tcl flow/top/clock_pins.tcl $(TOP_MODES)))
 $(eval $(call top_stamp,route,$(TOP_BUILD)/cts.odb $(TOP_BANK_LIBS) flow/top/route.tcl flow/top/groute_clock_balance.tcl flow/top/routing_layers.tcl $(TOP_MODES)))
 $(eval $(call top_stamp,routed,$(TOP_BUILD)/route.odb $(TOP_BANK_LIBS) flow/top/final.tcl $(TOP_MODES)))
-$(eval $(call top_stamp,eco,$(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.spef $(TOP_BANK_LIBS) flow/top/eco.tcl flow/top/clock_pins.tcl flow/top/groute_clock_balance.tcl flow/top/routing_layers.tcl $(TOP_MODES)))
+$(eval $(call top_stamp,eco_global,$(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.spef $(TOP_BANK_LIBS) flow/top/eco.tcl flow/top/clock_pins.tcl flow/top/groute_clock_balance.tcl flow/top/routing_layers.tcl $(TOP_MODES)))
+$(eval $(call top_stamp,eco,$(TOP_BUILD)/eco_global.odb flow/top/eco_route.tcl flow/top/chain_guides.tcl flow/top/routing_layers.tcl))
 $(eval $(call top_stamp,final,$(TOP_BUILD)/eco.odb $(TOP_BANK_LIBS) flow/top/final.tcl $(TOP_MODES)))
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/stamps/cts.sha
@@ -126,9 +127,13 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/stamps/routed.sha
 
 $(TOP_BUILD)/routed.spef: $(TOP_BUILD)/routed.odb ;
 
-# ECO: hold repaired on the routed database's extracted parasitics, and the changed nets routed again.
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/stamps/eco.sha
+# ECO: setup and hold repaired on the routed database's extracted parasitics and the changed nets given
+# new guides (eco_global.odb); then every signal net routed again from its guides (eco.odb).
+$(TOP_BUILD)/eco_global.odb: $(TOP_BUILD)/stamps/eco_global.sha
 	$(TOP_STAGE) $(TOP_BUILD)/eco.log flow/top/eco.tcl
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/stamps/eco.sha
+	$(TOP_STAGE) $(TOP_BUILD)/eco_route.log flow/top/eco_route.tcl
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/stamps/final.sha
 	export TOP_FINAL_FROM=eco TOP_FINAL_TO=final; $(TOP_STAGE) $(TOP_BUILD)/final.log flow/top/final.tcl
@@ -169,8 +174,9 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/gds.sha $(TOP_BUILD)/klayout.lyt
 		-e "purpose 'BLK' - layer is ignored"; then \
 		rm -f $@; exit 1; fi
 
-.PHONY: top-cts top-route top-route-detail top-route-from-groute top-routed top-eco top-final top-gds
+.PHONY: top-cts top-route top-route-detail top-route-from-groute top-routed top-eco-global top-eco top-final top-gds
 top-routed: $(TOP_BUILD)/routed.odb
+top-eco-global: $(TOP_BUILD)/eco_global.odb
 top-eco: $(TOP_BUILD)/eco.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/route.odb

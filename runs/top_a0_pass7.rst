@@ -323,6 +323,22 @@ trimmed; each also failed under its pending row, which it names)::
           (hold the same in the capture and shift modes)
           fail removal/capture/SS and removal/shift/SS: -0.053132 ns, rst_core_n to u_reset_sync.first_stage/SETN
 
+The timing audits of the same run then finished (8,150 s in all)::
+
+  PASS  exceptions   3 of 3 items passed, 8145 s
+  OPEN  clocks       21 of 24 items passed, 8146 s
+          fail port_skew/func/SS/clk_core: 0.10833 ns (at most 0.05555), gen_lane[7].u_lane_combiner.lane_valid/CLK at 1.289, mean 1.397; 125 of 5404 port registers over
+          fail port_skew/func/TT/clk_core: 0.084039 ns, gen_stream[1].u_ingress.beat_ref[43]/CLK at 0.9564, mean 1.04; 512 of 5404 over
+          fail port_skew/func/FF/clk_core: 0.099954 ns, gen_stream[1].u_ingress.beat_ref[43]/CLK at 0.7264, mean 0.8264; 514 of 5404 over
+          (clock slew at TT 57.5 ps against 60 ps, clk_fabric port skew 45.8 ps against 166.7 ps and the
+          test modes' port skew against 500 ps pass)
+  PASS  constrained  26 of 26 items passed, 8146 s
+  PASS  sdc          30 of 30 items passed, 8150 s
+  figures: period_ns=1.111 setup_slack_ns=-0.37307 hold_slack_ns=-0.097501 timed_endpoints=1.1503e+05
+           exceptions=19 excepted_endpoints=1302 max_delays_ns=2.672
+
 The sign-off setup at SS equals the flow's report (-373.1 ps); FF setup
-passes. The removal miss on the reset synchronizer in the test modes is
+passes. Sign-off's port skew is the largest distance of a port register's
+clock arrival from the mean of them all; the project's clock report reads
+the same registers (1,289.2 ps is lane 7's valid register in both). The removal miss on the reset synchronizer in the test modes is
 the one the fifth pass's sign-off showed (-11 ps then).

@@ -84,7 +84,8 @@ puts "before repair, functional mode: setup [setup_by_corner]"
 # that only hold buffers and the balance's delay buffers are new: on the fifth pass the full round changed
 # 12,950 cells and 23,406 nets, and the detailed router stood at 67,347 violations and 45.5 GB after
 # 57 minutes.
-set small [expr {[info exists ::env(TOP_ECO_SMALL)] && $::env(TOP_ECO_SMALL)}]
+# It is the default (TOP_ECO_SMALL=0 asks for the full round).
+set small [expr {[info exists ::env(TOP_ECO_SMALL)] ? $::env(TOP_ECO_SMALL) : 1}]
 set setup_limit [expr {[info exists ::env(TOP_ECO_SETUP_ITERATIONS)] ? $::env(TOP_ECO_SETUP_ITERATIONS) : 300}]
 if {$small} {
   repair_timing -setup -setup_margin 5 -max_iterations $setup_limit -skip_buffering -skip_gate_cloning -verbose
@@ -165,72 +166,16 @@ foreach net [concat $balance_feeds $clock_pin_nets] {
   dict set changed_nets [$net getName] $net
 }
 
-# NEIGHBOURS
-# The detailed router stopped in the seventh pass's round, three minutes into its first pass, with
-# DRT-1231 (no access point) at the scan enable pin of a flop that the round had not changed, beside new
-# hold buffers. The nets of every cell that stands within a micron of a new or resized cell lose their
-# wires as well, so that the router reaches those pins afresh; they keep their guides. Banks and supply
-# nets are left alone.
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {round(1.0 * $dbu)}]
-set bin [expr {5 * $dbu}]
-array unset bins
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
-    for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
-      lappend bins($bx,$by) $inst
-    }
-  }
-}
-set neighbours [dict create]
-foreach inst $changed_cells {
-  set box [$inst getBBox]
-  set x1 [expr {[$box xMin] - $reach}]
-  set y1 [expr {[$box yMin] - $reach}]
-  set x2 [expr {[$box xMax] + $reach}]
-  set y2 [expr {[$box yMax] + $reach}]
-  for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
-    for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
-      if {![info exists bins($bx,$by)]} continue
-      foreach other $bins($bx,$by) {
-        set obox [$other getBBox]
-        if {[$obox xMax] < $x1 || [$obox xMin] > $x2 || [$obox yMax] < $y1 || [$obox yMin] > $y2} continue
-        dict set neighbours [$other getName] $other
-      }
-    }
-  }
-}
-set neighbour_nets 0
-dict for {name other} $neighbours {
-  foreach iterm [$other getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [dict exists $changed_nets [$net getName]]} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr neighbour_nets
-    }
-  }
-}
-puts "eco: [dict size $neighbours] cells within a micron of a changed cell, $neighbour_nets of their nets to route again"
+# The detailed route (flow/top/eco_route.tcl) routes every signal net again from its guides, since four
+# rounds that kept the unchanged nets' wires stopped in the router's first pass with DRT-1231 at a pin that
+# the round had not touched (runs/top_a0_pass7.rst). The changed nets get new guides here; the others keep
+# those of the route stage.
 dict for {name net} $changed_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [dict size $changed_nets] nets to route again"
+puts "eco: [dict size $changed_nets] nets with new guides"
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 global_connect
-if {[info exists ::env(TOP_ECO_SKIP_DETAIL)] && $::env(TOP_ECO_SKIP_DETAIL)} {
-  exit
-}
-# The round of commit fa454f3 stopped again, at the same pin, with the neighbours' wires taken off: the
-# access points that the routed database keeps are computed afresh for every pin before routing (not yet
-# run).
-pin_access
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
-if {![design_is_routed]} {
-  error "nets are left unrouted"
-}
-write_db $build/eco.odb
+write_db $build/eco_global.odb

@@ -1,16 +1,17 @@
-# LANE CHAIN GUIDES (a trial, not yet sourced by any stage)
+# LANE CHAIN GUIDES
 # The global router's layer assignment weighs vias and capacity, not resistance, and on the seventh pass
 # it left about a third of the lane chains' east-west length on M2 (46 ohm/um): 466 mm of the link nets'
 # guide runs, against 556 mm on M4 and 446 mm on M6. A hop with 100 um of M2 took 203 ps routed, one
 # mostly on M6 120 ps. Neither -resistance_aware (unfinished after 70 minutes), a further M2 cut in sparse
 # tiles, the clock layer range nor an incremental route with the signal layers set to M4 to M7 moved them.
 #
-# This script rewrites the saved guides of the chain nets ahead of detailed routing: every M2 run longer
-# than min_run gcells becomes a run on M4 (even bits) or M6 (odd bits) over the same gcells, and every
-# such M3 run (north-south, 36 ohm/um; a hop of the seventh pass had 50 um of it) one on M5, each with a
-# stack of via guides from the old layer up to the new one in its first and last gcell, so the run's
-# ends still meet the pin and other guides that the router gave them. Global-route estimates read the router's own routes, not
-# the saved guides, so the change shows only in the detailed route and its extraction.
+# The ECO round's detailed route (eco_route.tcl) rewrites the saved guides of the chain nets with it: every
+# M2 run longer than min_run gcells becomes a run on M4 (even bits) or M6 (odd bits) over the same gcells,
+# and every such M3 run (north-south, 36 ohm/um; a hop of the seventh pass had 50 um of it) one on M5, each
+# with a stack of via guides from the old layer up to the new one in its first and last gcell, so the run's
+# ends still meet the pin and other guides that the router gave them. Global-route estimates read the
+# router's own routes, not the saved guides, so the change shows only in the detailed route and its
+# extraction.
 
 namespace eval chain_guides {
   variable min_run 8            ;# gcells; shorter M2 runs stay

@@ -5,7 +5,8 @@
 # mostly on M6 120 ps. Neither -resistance_aware (unfinished after 70 minutes), a further M2 cut in sparse
 # tiles, the clock layer range nor an incremental route with the signal layers set to M4 to M7 moved them.
 #
-# The ECO round's detailed route (eco_route.tcl) rewrites the saved guides of the chain nets with it: every
+# The ECO round's detailed route (eco_route.tcl) rewrites the saved guides of the chain nets with it on request
+# (TOP_ECO_CHAIN_GUIDES=1; its first pass then met ten times the violations of the route stage's): every
 # M2 run longer than min_run gcells becomes a run on M4 (even bits) or M6 (odd bits) over the same gcells,
 # and every such M3 run (north-south, 36 ohm/um; a hop of the seventh pass had 50 um of it) one on M5, each
 # with a stack of via guides from the old layer up to the new one in its first and last gcell, so the run's

@@ -26,9 +26,10 @@ foreach net [$block getNets] {
 puts "eco route: wires taken off $wires nets"
 
 # LANE CHAIN GUIDES
-# The lane chains' long M2 and M3 guide runs go to M4, M6 and M5 (flow/top/chain_guides.tcl), since every
-# net is routed again anyway. TOP_ECO_CHAIN_GUIDES=0 keeps the global router's layers.
-set chain [expr {[info exists ::env(TOP_ECO_CHAIN_GUIDES)] ? $::env(TOP_ECO_CHAIN_GUIDES) : 1}]
+# TOP_ECO_CHAIN_GUIDES=1 moves the lane chains' long M2 and M3 guide runs to M4, M6 and M5
+# (flow/top/chain_guides.tcl). On the seventh pass's round the router's first pass then stood at 24,849
+# violations at 10%, against 2,439 in the route stage, so the round keeps the global router's layers.
+set chain [expr {[info exists ::env(TOP_ECO_CHAIN_GUIDES)] ? $::env(TOP_ECO_CHAIN_GUIDES) : 0}]
 if {$chain} {
   source flow/top/chain_guides.tcl
   lassign [chain_guides::run] moved_nets runs length

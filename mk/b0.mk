@@ -14,3 +14,85 @@ $(B0)/rtl.stamp: $(wildcard rtl/*.sv) $(B0_PATCH)
 	cp -r rtl $(B0)/rtl
 	cd $(B0) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(B0_PATCH)
 	touch $@
+
+# SYNTHESIS
+# The B0 sources go through the A0 top's own configuration, bank view and cell list, so that the two
+# netlists differ only where the RTL does.
+B0_ROOT := $(abspath .)
+B0_ORFS := $(B0_ROOT)/$(B0)/orfs
+B0_ORFS_RESULTS := $(B0_ORFS)/results/asap7/capbuf/base
+B0_THREADS := 4
+B0_SYNTH_FILES = $(abspath $(addprefix $(B0)/rtl/,$(notdir $(TOP_SYNTH_FILES))))
+
+$(B0)/synth.v: $(B0)/rtl.stamp flow/top/config.mk
+	rm -rf $(B0_ORFS)
+	env -u MAKEFLAGS -u MAKELEVEL $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(B0_ROOT)/flow/top/config.mk WORK_HOME=$(B0_ORFS) \
+		TOP_ROOT=$(B0_ROOT) TOP_RTL_FILES="$(B0_SYNTH_FILES)" TOP_BANK_LIB=$(TOP_BANK_LIB) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+		NUM_CORES=$(B0_THREADS) $(B0_ORFS_RESULTS)/1_2_yosys.v
+	cp $(B0_ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(B0_ORFS)/reports/asap7/capbuf/base/synth_stat.txt $(B0)/synth_stat.txt
+
+.PHONY: b0-synth
+b0-synth: $(B0)/synth.v
+
+# CHANGED ENDPOINTS
+# The registers, clock gate enables, bank inputs and output ports whose logic differs from A0 to B0. Those
+# that neither match in structure nor differ in simulation are proved by Yosys, which takes about ten
+# minutes.
+B0_LIBERTY = $(sort $(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_[RL]VT_SS_*)))
+
+$(B0)/changes.txt: $(B0)/synth.v flow/b0/cones.py flow/b0/netlist.py
+	test -f $(TOP_BUILD)/synth.v
+	set -o pipefail; python3 flow/b0/cones.py changes --a0 $(TOP_BUILD)/synth.v --b0 $(B0)/synth.v \
+		--liberty $(B0_LIBERTY) $(TOP_BANK_LIB) --changes $@ | tee $(B0)/changes.log
+
+.PHONY: b0-changes
+b0-changes: $(B0)/changes.txt
+
+# PATCH
+# The base database's connectivity is dumped, the cone script (flow/b0/cones.py) writes the edits with no
+# database open, and OpenROAD applies them to a copy of the database, placed and legalized but not routed.
+# The A0 netlist and database are read where they stand and are no prerequisites, so that no B0 target
+# rebuilds the top; the base database enters by its name and content.
+B0_BASE_DB ?= build/top/final.odb
+B0_OPENROAD = openroad -no_init -no_splash -threads $(B0_THREADS) -exit -log
+
+$(B0)/base_db.txt: FORCE
+	@test -f $(B0_BASE_DB)
+	@mkdir -p $(@D)
+	@sha256sum $(B0_BASE_DB) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(B0)/base.txt: $(B0)/base_db.txt flow/b0/dump.tcl
+	B0_BASE_DB=$(B0_BASE_DB) $(B0_OPENROAD) $(B0)/dump.log flow/b0/dump.tcl
+
+# The cone script proves its patch with Yosys at every endpoint it touches and fails when the patch does not
+# simulate as B0; a failed run leaves its edits in edits.txt.new.
+$(B0)/edits.txt: $(B0)/changes.txt $(B0)/base.txt flow/b0/cones.py flow/b0/netlist.py
+	mkdir -p $(B0)/reports
+	set -o pipefail; python3 flow/b0/cones.py patch --a0 $(TOP_BUILD)/synth.v --b0 $(B0)/synth.v \
+		--changes $(B0)/changes.txt --base $(B0)/base.txt --liberty $(B0_LIBERTY) $(TOP_BANK_LIB) \
+		--edits $@.new --reports $(B0)/reports/patched | tee $(B0)/edits.log
+	mv $@.new $@
+
+# A patch over the cell limit is still written, to be looked at, but dated back so that make redoes it.
+$(B0)/patched.odb: $(B0)/edits.txt flow/b0/patch.tcl
+	B0_BASE_DB=$(B0_BASE_DB) $(B0_OPENROAD) $(B0)/patch.log flow/b0/patch.tcl || { touch -c -d @0 $@; exit 1; }
+
+$(B0)/patched.v: $(B0)/patched.odb ;
+
+# A deliberately wrong patch, with the first rectified net left as it was, for the equivalence check to
+# reject.
+$(B0)/wrong_edits.txt: $(B0)/changes.txt $(B0)/base.txt flow/b0/cones.py flow/b0/netlist.py
+	mkdir -p $(B0)/reports
+	set -o pipefail; python3 flow/b0/cones.py patch --a0 $(TOP_BUILD)/synth.v --b0 $(B0)/synth.v \
+		--changes $(B0)/changes.txt --base $(B0)/base.txt --liberty $(B0_LIBERTY) $(TOP_BANK_LIB) \
+		--edits $@ --reports $(B0)/reports/wrong --leave-out 0 | tee $(B0)/wrong_edits.log
+
+$(B0)/wrong.odb: $(B0)/wrong_edits.txt flow/b0/patch.tcl
+	B0_BASE_DB=$(B0_BASE_DB) B0_EDITS=$< B0_PATCH_NAME=wrong $(B0_OPENROAD) $(B0)/wrong.log flow/b0/patch.tcl \
+		|| { touch -c -d @0 $@; exit 1; }
+
+.PHONY: b0-patch b0-patch-wrong
+b0-patch: $(B0)/patched.odb
+b0-patch-wrong: $(B0)/wrong.odb

@@ -60,3 +60,5 @@ top_a0_pass7,d4f02dc,capbuf,cts,-0.0739,-35.19,-0.092,,,,,"the sixth pass's tree
 top_a0_pass7,8f173e2,capbuf,global_route,-0.354,-298.20,-0.0998,0,,,,"before repair, two balance rounds to the banks' reference and the lane step (286 delay buffers ahead of lane gate clones); worst: bank 0 through the lane chains (95 to 250 ps a hop); FF hold -0.072"
 top_a0_pass7,8f173e2,capbuf,global_route_repaired,-0.2127,-268.75,0.0086,,,,,"setup repair on the worst fifth (1307 resized, 16 buffers), 1214 hold buffers; FF hold -0.0205"
 top_a0_pass7,8f173e2,capbuf,detail_route,-0.3731,-428.04,-0.0717,0,0,17593,111516,"routed database filled and extracted, no ECO: hold -0.0717 SS and -0.0884 FF (the banks' write inputs); 5281 slew violations; DR 1 h 27 min, 47.6 GB peak; flat timing -0.344 SS, -0.111 TT, -0.020 FF, hold -0.092 to -0.102"
+top_a0_pass7,ce385af,capbuf,eco_global,-0.1762,,0.0050,,,,,"ECO round before detailed routing on the routed database's extraction (changed nets on placement estimates): balance 1 to 5 buffers in ten regions, 3009 resized (2508 Vt, kept with their wires), 1780 + 164 hold buffers; hold from the shift mode's repair, FF"
+top_a0_pass7,a68e0bf,capbuf,eco_final,-0.3988,-301.35,-0.0183,0,0,17728,113487,"every signal net routed again from its guides, 8 threads beside a sign-off run, DR 2 h 39 min, 43.4 GB; hold -0.0042 SS and -0.0183 FF; worst setup now the south readers' request inputs through the round's hold cells; 5182 slew violations; the try with the lane chain guides moved up stood at 24849 violations at 10% of the first pass and was stopped"

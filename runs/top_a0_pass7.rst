@@ -296,6 +296,92 @@ cause is still open. The next step is to take the wires off every net of
 that flop and of the cells and wires around the pin, or to route the round
 from the guides of every net.
 
+ECO round, every net routed again
+---------------------------------
+
+The round is now two make stages (commit ce385af): ``make top-eco-global``
+repairs and gives the changed nets new guides (``eco_global.odb``, 16 min at
+4 threads, the same figures as above: setup -176.2 ps at SS before
+detailed routing, shift hold +5.6 ps SS and +5.0 ps FF, 2,348 cells added
+or resized, 4,208 nets with new guides), and ``make top-eco``
+(``eco_route.tcl``) takes the wires off every signal net (118,649) and
+routes the whole top again from its guides. The partial routes had run
+the router's first pass over the whole die anyway: their track assignment
+held 1.17 million wires against 1.16 million in the route stage.
+
+A first try also moved the lane chains' long M2 and M3 guide runs to M4, M6
+and M5 (``chain_guides.tcl``: 35,453 runs of 14,085 nets, 987 mm). Its
+first pass stood at 24,849 violations at 10%, against 2,439 in the route
+stage, and was stopped there; the stage now keeps the global router's
+layers unless asked (``TOP_ECO_CHAIN_GUIDES=1``). Which rule the moved
+guides broke was not read.
+
+Without them, 8 threads beside the sign-off run (swap in use)::
+
+  0th iteration  36,577 violations  1 h 08 min
+  1st iteration   4,724 violations  1 h 04 min
+  43rd iteration      0 violations  (one M2 short from the 5th to the 42nd)
+  detailed route 2 h 39 min, peak 43.4 GB; antennas: 0 net, 0 pin violations
+
+Filled and extracted by ``make top-final`` (8 threads), flow's report::
+
+  func     setup at SS  -398.8 ps (tns -301351.7 ps), hold at SS   -4.2 ps, hold at FF  -18.3 ps
+  electrical violations: slew 5182 capacitance 0 fanout 0
+  cells 113487 without taps and fill, cell area 17728 um2
+  clock tree cells 3060, hold buffers 9368, other buffers 28013
+
+================== ============== ==============
+                   routed         final (ECO)
+================== ============== ==============
+setup at SS        -373.1 ps      -398.8 ps
+tns at SS          -428.0 ns      -301.4 ns
+hold at SS         -71.7 ps       -4.2 ps
+hold at FF         -88.4 ps       -18.3 ps
+slew violations    5,281          5,182
+cells              111,516        113,487
+================== ============== ==============
+
+Hold is nearly repaired. The worst setup paths are no longer the lane
+chains but the south readers' request inputs (``rdreq5_slot[1]`` into
+``newest_select``), which now pass up to ten hold cells (``HB1xp67``) that
+the round added. Which of its two hold repairs added them was not traced:
+the functional repair judged setup on placement estimates for the nets it
+changed, and the shift mode's repair, which ran last, judges setup against
+the 10 ns shift clock only. The capture registers of these
+inputs get their clock 212 ps before the port reference at SS, so the
+hold need and the setup budget meet on the same path.
+
+Own checks on the final database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing`` (both levels' final netlists and parasitics, 9 runs)::
+
+  func SS: setup -441.4 ps (tns -330276.7 ps), hold 5.2 ps, 0 unconstrained endpoints
+    across the bank boundary, setup: -186.6 ps, gen_bank[7].u_bank/lane0_data[177] to gen_lane[0].u_lane_combiner.lane_data[177]
+  func TT: setup -105.7 ps, hold -5.3 ps
+  func FF: setup 9.4 ps, hold -18.3 ps
+  capture SS and shift SS: hold -98.2 ps (rst_core_n into u_reset_sync.first_stage)
+
+The paths out of the banks through the lane chains now miss by 186.6 ps
+flat at SS (343.6 ps on the routed database); the worst are the request
+inputs with the round's hold cells. The test modes' worst hold is the core
+reset's removal at the synchronizer, which the routed database missed by
+53 ps.
+
+``make top-clock-report`` on ``final.odb`` and ``final.spef``::
+
+  func SS: 21490 tree pins, worst slew 177.8 ps at clkbuf_leaf_11_clock_south_4/A, 806 over the clock slew limit
+    clk_core port registers: 5404, arrival 1396.3 to 1548.4 ps, skew 152.1 ps, mean 1477.8 ps,
+    furthest -81.5 ps at u_read_cluster.g_reader[2].u_sequencer.newest_count[9], 1284 beyond 30 ps
+  func TT: 93 tree pins over; port registers skew 109.1 ps, 882 beyond 30 ps
+  func FF: 85 tree pins over; port registers skew 116.6 ps, 964 beyond 30 ps
+  bank clock pins: skew 20.3 ps
+
+Against the routed database: port skew 176.0 to 152.1 ps at SS and 1,941 to
+1,284 registers beyond 30 ps; the tree's slew is unchanged. Not run on the
+final database: ``signoff run``, the scan shift simulation and the final
+layout check.
+
 Sign-off checks on the routed database
 --------------------------------------
 

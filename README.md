@@ -10,9 +10,9 @@ Revision A0 is the base; revision B0 (early read) is a functional ECO on it.
 
 ![Routed bank partition](doc/images/bank_routed.png)
 
-![Routed top, seventh pass](doc/images/top_routed.png)
+![Routed top, seventh pass after its ECO round](doc/images/top_routed.png)
 
-The routed top of the seventh pass shows the banks in blue and the signal
+The seventh pass's final top, after its ECO round, shows the banks in blue and the signal
 routing on M5 in violet, M6 in green and M7 in red. A placement, with the
 fences, is in `doc/images/top_placed.png`.
 

@@ -62,3 +62,5 @@ top_a0_pass7,8f173e2,capbuf,global_route_repaired,-0.2127,-268.75,0.0086,,,,,"se
 top_a0_pass7,8f173e2,capbuf,detail_route,-0.3731,-428.04,-0.0717,0,0,17593,111516,"routed database filled and extracted, no ECO: hold -0.0717 SS and -0.0884 FF (the banks' write inputs); 5281 slew violations; DR 1 h 27 min, 47.6 GB peak; flat timing -0.344 SS, -0.111 TT, -0.020 FF, hold -0.092 to -0.102"
 top_a0_pass7,ce385af,capbuf,eco_global,-0.1762,,0.0050,,,,,"ECO round before detailed routing on the routed database's extraction (changed nets on placement estimates): balance 1 to 5 buffers in ten regions, 3009 resized (2508 Vt, kept with their wires), 1780 + 164 hold buffers; hold from the shift mode's repair, FF"
 top_a0_pass7,a68e0bf,capbuf,eco_final,-0.3988,-301.35,-0.0183,0,0,17728,113487,"every signal net routed again from its guides, 8 threads beside a sign-off run, DR 2 h 39 min, 43.4 GB; hold -0.0042 SS and -0.0183 FF; worst setup now the south readers' request inputs through the round's hold cells; 5182 slew violations; the try with the lane chain guides moved up stood at 24849 violations at 10% of the first pass and was stopped"
+top_a0_pass7,52e5041,capbuf,signoff_routed,-0.37307,-430.2,-0.0975,0,0,17593,111516,"whole signoff run on the routed database: SIGNOFF FAIL, 24 passed; routing failed only on its stale pending row; open size, slack, clocks, electrical, levels (bank report older than RTL), record; drc on 1169 of 5842 windows; ir 1.92% VDD, 1.85% VSS; 18520 s"
+top_a0_pass7,1711304,capbuf,signoff_final_slack,-0.39885,-301.3,-0.018291,,,17728,113487,"signoff --only slack,electrical on the final database after the ECO round: TT setup -0.0594, hold -0.0042 SS / -0.0053 TT / -0.0183 FF (26 endpoints), removal -0.1313 SS in the test modes, 5158 slew pins SS"

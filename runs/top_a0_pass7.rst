@@ -378,9 +378,51 @@ reset's removal at the synchronizer, which the routed database missed by
   bank clock pins: skew 20.3 ps
 
 Against the routed database: port skew 176.0 to 152.1 ps at SS and 1,941 to
-1,284 registers beyond 30 ps; the tree's slew is unchanged. Not run on the
-final database: ``signoff run``, the scan shift simulation and the final
-layout check.
+1,284 registers beyond 30 ps; the tree's slew is unchanged.
+
+``make check-final-top``::
+
+  PASS SLVT share: 0 of 155975 cells (0.0%, at most 25%)
+  PASS channels: 7 between the banks, 9.70 to 10.13 um (10 um, at most 12), the nearest 44.9 um from the keep-out
+  PASS keep-out 491.4 to 521.4 um by 211.0 to 241.0 um: 0 cells in it
+  PASS keep-out: 0 nets with metal below M5 over it
+  PASS die: 1266.0 x 452.0 um, 572232 um2, 2.80:1, utilization 23.8%
+
+Its planted bad input (a cell and a VSS wire moved into the keep-out) fails
+as it should. ``make scan-shift-top`` on ``final.v`` passes (17 chains,
+36,005 scan flops, 16 spare scan flops left off the chains) and its broken
+netlist fails two chains, as it should.
+
+Sign-off's slack and electrical checks on the final database
+(``signoff run signoff/capbuf.toml -j 4 --only slack,electrical``, commit
+1711304, 1,879 s, beside the routing check of the routed database's run)::
+
+  fail setup/func/SS: -0.39885 ns, rdreq4_slot[2] to u_read_cluster.g_reader[4].u_sequencer.g_entry[2].slot_q[5]/D; 3637 of 36162 endpoints miss, by 301.3 ns in all
+  fail setup/func/TT: -0.05943 ns, rdreq5_slot[1] to u_read_cluster.g_reader[5].u_sequencer.newest_select[8]/D; 60 endpoints
+  fail output_setup/func/SS: -0.07009 ns, reader 3's queue_open to rdreq3_ready
+  fail hold/func/SS: -0.00415 ns, obs1_fb[23] to gen_stream[1].u_ingress.beat_fb[23]/D; 2 endpoints
+  fail hold/func/TT: -0.00528 ns; fail hold/func/FF: -0.018291 ns, gen_stream[0].u_west_stage3.ref_out[27] to u_west_stage2.ref_out[21]/SI; 26 endpoints
+  fail removal/capture/SS and removal/shift/SS: -0.13134 ns, rst_core_n to u_reset_sync.first_stage/SETN (TT -0.038155 ns)
+  fail slew/func/SS: 5158 pins over (TT 2296, FF 2143); fail capacitance/shift: 37 pins over (the bank scan gates)
+
+================== ================= ==================
+sign-off           routed            final (ECO)
+================== ================= ==================
+setup SS           -373.1 ps         -398.9 ps
+setup TT           -107.5 ps         -59.4 ps
+output setup SS    -160.5 ps         -70.1 ps
+hold SS / TT / FF  -71.7 / -85.2 /   -4.2 / -5.3 /
+                   -88.4 ps          -18.3 ps
+hold endpoints FF  1,929             26
+removal SS         -53.1 ps          -131.3 ps
+slew pins SS       5,267             5,158
+================== ================= ==================
+
+The core reset's removal at its synchronizer got worse. That was not
+traced; a later clock at its flops would do it, and the round's balance
+made the tree later (the port registers' mean went from 1,397.5 to
+1,477.8 ps at SS). The rest of
+``signoff run`` was not run on the final database.
 
 Sign-off checks on the routed database
 --------------------------------------
@@ -428,3 +470,56 @@ passes. Sign-off's port skew is the largest distance of a port register's
 clock arrival from the mean of them all; the project's clock report reads
 the same registers (1,289.2 ps is lane 7's valid register in both). The removal miss on the reset synchronizer in the test modes is
 the one the fifth pass's sign-off showed (-11 ps then).
+
+Whole sign-off run on the routed database
+-----------------------------------------
+
+``signoff run signoff/capbuf.toml -D stage=routed -j 4 --out
+build/signoff_full7`` on ``routed.odb``, ``routed.gds`` and ``synth.v``,
+commit 52e5041, 18,520 s (about 5 h 9 min, with the ECO round's repair and
+detailed route beside it from its first half hour, and swap in use). Its
+verdict and the lines that matter (pending notes trimmed)::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  OPEN  size         1 of 2 items passed, 32 s
+          fail cells: 72454 cells (at most 54000), buffers and ties aside; 36000 planned
+  PASS  design, structure, equiv, bench, coverage, gatesim, rtl, mutants
+  N/A   antenna      the kit has no antenna rules
+  PASS  grid         7 of 7 items passed, 1305 s
+  PASS  crossings    10 of 10 items passed, 1669 s
+  PASS  lvs          7 of 7 items passed, 2800 s
+  PASS  power        4 of 4 items passed, 3612 s    (total 301 mW on the workload, TT)
+  PASS  macros, placement, parasitics, corners
+  OPEN  electrical   7 of 19 items passed, 6199 s   (the same as the run with --only)
+  OPEN  slack        46 of 60 items passed, 6203 s  (the same as the run with --only)
+  PASS  ir           2 of 2 items passed, 10797 s
+          drop/VDD 1.9207 % (at most 2), 13.4 mV at gen_bank[4].u_bank
+          drop/VSS 1.8526 % (at most 2), 13 mV at gen_bank[5].u_bank
+  PASS  drc          3 of 3 items passed, 12838 s
+          note: the deck ran on 1169 of the die's 5842 windows; --seed draws others
+          note: 459059 markers lie in 18 rules that stock blocks break too, and are not judged
+  PASS  exceptions   3 of 3 items passed, 14831 s
+  OPEN  clocks       21 of 24 items passed, 14832 s (the same as the run with --only)
+  PASS  constrained  26 of 26 items passed, 14832 s
+  PASS  sdc          30 of 30 items passed, 14835 s
+  FAIL  routing      5 of 6 items passed, 18520 s
+          fail pending/*: nothing fails under the pending row capbuf:routing: remove the row
+  OPEN  levels       0 of 1 items passed
+          fail capbuf_bank: build/signoff/capbuf_bank/report.json says PASS, but changed since:
+          rtl/capbuf_ingress.sv, rtl/capbuf_round_robin.sv, rtl/capbuf_scoreboard.sv, ... and 4 more
+  PASS  goals        3 of 3 items passed
+  PASS  faults       1 of 1 items passed
+  OPEN  record       0 of 1 items passed
+          error run: runs/signoff.csv has no row for capbuf: run once with --record, and commit it
+  SIGNOFF FAIL capbuf (not signed off): 24 passed; failed: routing; open: size, slack, clocks,
+  electrical, levels, record; not applicable: frozen, antenna, rebuilt
+
+The routing check passed (no open, short or rule violation on 128,381
+signal nets, nothing above M7), so its pending row was the only failure
+and has been removed. This is the first whole sign-off run of a routed
+top. The levels check wants the bank's own sign-off run again, since its
+report is older than RTL files that it lists. ``scripts/ir_split.py --top
+build/signoff_full7/report.json`` reads 0.330% for the bank and 1.921% for
+the top, 2.250% in all against 3%, and passes.

@@ -19,63 +19,50 @@ fences, is in `doc/images/top_placed.png`.
 The design is **not signed off**. The bank partition passed its full
 sign-off (`signoff run signoff/capbuf_bank.toml`: SIGNOFF PASS, 27 checks,
 runs/bank_a0_signoff3.rst). The top level's A0 RTL is frozen at commit
-857138e (doc/spec.rst, section RTL freeze). Those sources were routed in the
-fifth pass with no router or antenna violation (runs/top_a0_route3.rst),
-streamed to GDS and run through sign-off on the routed database, ahead of
-any ECO round (runs/top_a0_signoff.rst). By the time of that record the
-run had passed lock, design, bench, coverage, mutants, placement, grid,
-macros, parasitics and corners, and routing, lvs, the constraint checks and
-clocks had not yet reported. A later drc run on the same GDS passed, with no
-marker outside the rules that stock blocks break (1,169 of 5,842 windows
-drawn). Setup
-misses by 552 ps at SS (the allocator's read rows into bank 7, unbuffered
-after routing) and hold by 82 ps at FF (stream 0's write bus into bank 3),
-with 7,241 slew violations. The tree builder left two gate clones without a
-clock, so four flops of the read cluster have none. That fails structure,
-equivalence, the gate-level runs at lane 4, and the workload that power and
-IR need. The tree and ECO stages now connect such clones, which takes effect
-at the next routed pass. The misses stand in `signoff/pending` with their
-figures.
+857138e (doc/spec.rst, section RTL freeze).
 
-An ECO round on that routed database was tried and stopped in detailed
-routing (12,950 cells and 23,406 nets changed, 45.5 GB), so the buffering was
-moved to the route stage, after global routing.
+The current top is the seventh pass (runs/top_a0_pass7.rst): the RTL of
+commit b15de0b, placed with the margin round, its tree balanced to the banks
+after global route, and routed on M2 to M7 with no router or antenna
+violation. Its routed database, ahead of any ECO round, went through a whole
+`signoff run` at commit 52e5041 (about 5 hours, SIGNOFF FAIL with 24 checks
+passed). Lock, design, structure, equiv, bench, coverage, gatesim, rtl,
+mutants, grid, crossings, lvs, power, macros, placement, parasitics,
+corners, ir (1.92% on VDD, 1.85% on VSS), drc, exceptions, constrained,
+sdc, goals and faults pass, and routing passed but for its stale pending
+row, since removed. Open are slack (setup -373 ps at SS and -107 ps at TT,
+hold -72 ps at SS to -88 ps at FF, removal -53 ps at the reset synchronizer
+in the test modes), electrical (5,267 pins over the slew limit at SS), clocks (port skew
+108 ps against 55.6 ps) and size (72,454 logic cells against 54,000), each
+with its figure in `signoff/pending`. Levels asks for the bank's sign-off
+again, since its report is older than RTL files that it lists, and record
+for a run with `--record`.
 
-The sixth pass routed the reworked read cluster (commit b15de0b) with no
-router or antenna violation (runs/top_a0_pass6.rst). No gate clone lost its
-clock, long wires were split in the tree stage, and the route stage repaired
-setup and hold on global-route parasitics for the first time. On its routed
-database `signoff run` passed structure, crossings, equiv, rtl, gatesim,
-mutants, placement, grid, macros, corners, power and ir (static drop 1.92%
-on VDD and 1.85% on VSS against the top's 2%), in runs of a few checks each;
-its routing check took the run's main process to 37.7 GB and the kernel
-stopped it, so routing, slack, electrical, clocks, lvs, drc, the constraint
-checks and the project checks did not report on it.
+An ECO round followed on that database (`make top-eco-global`, then
+`make top-eco`). It balances the clock regions again on the extraction,
+repairs setup by sizing only, adds 1,944 hold buffers and routes every
+signal net again from its guides, since four rounds that kept the unchanged
+nets' wires stopped in the router with DRT-1231 at an untouched pin. Its
+final database reads hold -4.2 ps at SS and -18.3 ps at FF (-72 and -88 ps
+before), setup -399 ps at SS by the flow's report, and flat over both levels
+-441 ps at SS, -106 ps at TT and +9 ps at FF. The lane chains out of the
+banks, the worst paths before the round, now miss by 187 ps flat; the worst
+are the south readers' request inputs, which the round's hold cells
+lengthened, and whose registers get their clock up to 212 ps before the
+port reference. Sign-off's slack check on it reads setup -399 ps at SS and
+-59 ps at TT, hold -4.2 ps at SS to -18.3 ps at FF (26 endpoints), and
+removal -131 ps at the reset synchronizer in the test modes. The scan shift
+simulation and the final layout check pass on it. The whole sign-off has
+not yet been run on the final database.
 
-The seventh pass (runs/top_a0_pass7.rst) is the first placed with the margin
-round, and its clock balance after global route now matches the regions to
-the banks' own earliest registers, as the tree stage does, and delays the
-lane registers that come early. On its filled and extracted routed database
-the flow's report reads setup -373 ps at SS (sixth pass -428 ps), hold
--72 ps at SS and -88 ps at FF, and 5,281 slew violations; flat timing over
-both levels reads -344 ps at SS, -111 ps at TT and -20 ps at FF, and hold
--92 to -102 ps. The worst setup paths are still bank 0's read data through
-the lane chains, whose hops between banks take 100 to 276 ps; about a
-third of the chains' length is on M2, and four ways tried at global route
-to move it to M4 and above did not (see the record). The worst hold paths are the banks' write inputs: the bank
-branches of the tree come 60 to 100 ps late after detailed routing, which
-the ECO stage's balance on the extraction takes up. A first ECO round
-(that balance, sizing-only setup repair and 1,944 hold buffers) read -176 ps
-of setup at SS before its detailed routing, which stopped on a pin without
-access point (DRT-1231) at a flop that nothing had moved around; three more
-rounds, which also freed the wires of the cells next to changed ones,
-computed every access point afresh and kept the threshold-voltage swaps in
-place, stopped at the same pin. Of `signoff run`, equiv, structure, crossings and parasitics
-pass on this database, and slack and electrical read setup -373 ps at SS
-and -107 ps at TT, hold -72 ps at SS to -88 ps at FF, removal -53 ps on
-the reset synchronizer in the test modes, and 5,267 pins over the slew
-limit at SS (runs/top_a0_pass7.rst); no whole sign-off run and no ECO round
-have been completed on it.
+Earlier passes are recorded in runs/: the fifth pass's routed database and
+its sign-off (runs/top_a0_route3.rst, runs/top_a0_signoff.rst), whose ECO
+round changed too much to route, and the sixth (runs/top_a0_pass6.rst).
+
+Revision B0's patch stage (runs/b0_patch_first.rst) copies the changed
+endpoints' cones into an A0 database. Sign-off's equiv proves the patch
+equal to the B0 netlist, but it adds 5,118 cells against the 400 allowed,
+because ABC restructured the logic around the change; B0 is not yet routed.
 
 After the freeze, the read cluster was reworked for the B0 timing reserve,
 with no change at any port or in any cycle, and the placement ends with a
@@ -108,29 +95,33 @@ fifth pass's routed database, before any ECO round, at commit 44c02b8
 placement of the reworked read cluster (runs/top_a0_reserve.rst), "top
 pass 6" the sixth pass's routed database by the flow's own report and by
 the sign-off checks that reported on it at commit d4f02dc
-(runs/top_a0_pass6.rst), and "top pass 7" the seventh pass's routed
-database made with the scripts of commit 8f173e2, by the flow's report, the project's flat
-timing and the sign-off checks that reported on it at commit 08dee1c (runs/top_a0_pass7.rst).
+(runs/top_a0_pass6.rst), "top pass 7" the seventh pass's routed
+database made with the scripts of commit 8f173e2, by the flow's report, the
+project's flat timing and the whole sign-off run on it at commit 52e5041,
+and "top pass 7 ECO" its final database after the ECO round of commit
+a68e0bf, by the flow's report and the project's checks (all in
+runs/top_a0_pass7.rst), and "B0 patch" the patch stage on the seventh
+pass's routed database (runs/b0_patch_first.rst).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| `clk_core` 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | bank: +10.8 ps after routing; top: -46 ps placed (frozen RTL, within 5% of the period), +0.1 ps placed after the reserve rework and margin round; -552 ps routed at SS, -432 ps TT, -369 ps FF (allocator to bank 7's read rows, unbuffered after routing); sixth pass routed -428 ps at SS by the flow's report (bank 0 through the lane chains); seventh pass routed -373 ps at SS and -107 ps at TT by sign-off's slack check, flat -344 ps SS, -111 ps TT, -20 ps FF (same paths); not met | bank sign-off; top placement 6; reserve rework; top pass 5 sign-off; top pass 6; top pass 7 |
-| hold at SS and FF, 8 ps uncertainty | bank: +3.8 ps SS, +0.4 ps FF; top routed: -74 ps SS (a request pin), -82 ps FF (stream 0's write bus into bank 3); sixth pass -55 ps SS, -87 ps FF (inputs of bank 4) by the flow's report; seventh pass -72 ps SS, -85 ps TT, -88 ps FF by sign-off's slack check, flat -92 ps SS to -102 ps FF (the banks' write inputs); not met | bank sign-off; top pass 5 sign-off; top pass 6; top pass 7 |
+| `clk_core` 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | bank: +10.8 ps after routing; top: +0.1 ps placed after the reserve rework and margin round; seventh pass routed -373 ps at SS and -107 ps at TT by sign-off's slack check (bank 0 through the lane chains), flat -344 ps SS; after its ECO round -399 ps at SS by the flow's report, flat -441 ps SS, -106 ps TT, +9 ps FF (the south readers' request inputs; the lane chains -187 ps flat); not met | bank sign-off; reserve rework; top pass 7; top pass 7 ECO |
+| hold at SS and FF, 8 ps uncertainty | bank: +3.8 ps SS, +0.4 ps FF; seventh pass routed -72 ps SS, -85 ps TT, -88 ps FF by sign-off's slack check (the banks' write inputs); after its ECO round -4.2 ps SS and -18.3 ps FF by the flow's report, flat +5.2 ps SS, -5.3 ps TT, -18.3 ps FF in the functional mode and -98.2 ps SS in the test modes (the core reset's removal at its synchronizer); not met | bank sign-off; top pass 7; top pass 7 ECO |
 | `clk_fabric` 300 MHz, 100 ps setup uncertainty | AHB paths met at placement | top pass 3 |
 | aggregate throughput, at least 6 beats per cycle | 7.969 | bench `workload` |
 | one reader, at least 0.99 beats per cycle | 1.000 | bench `workload` |
 | read latency at most 8 cycles | 7, and 8 when the first beat meets a write | bench `workload` |
 | 8 banks, 32 SRAM macros | 8 banks, 32 `fakeram_256x128` | RTL |
 | partition utilization 52% at start | 51.7% at start, 53.9% routed | bank sign-off, `make check-final-bank` |
-| channels at most 12 um, away from the keep-out | 9.7 to 10.1 um; nearest channel 25 um from the keep-out | `scripts/check_top_floorplan.tcl` |
+| channels at most 12 um, away from the keep-out | 9.70 to 10.13 um; nearest channel 44.9 um from the keep-out; no cell and no metal below M5 in the keep-out | `make check-final-top` on top pass 7 ECO |
 | keep-out 30 x 30 um, no cells, no routing below M5 | placement blockage and M1 to M4 obstructions | `scripts/check_top_floorplan.tcl` |
 | partitions on M1 to M6, top on M1 to M7 | bank routed on M2 to M6; top routed on M2 to M7 with no router or antenna violation | bank sign-off; top pass 5 sign-off |
-| SLVT at most 25% of cells | bank 0% (RVT and LVT only); top 0 of 143,328 cells | `make check-final-bank`; `check_final_layout.tcl` on top pass 5 |
-| static IR drop at most 3% per rail (bank 1%, top 2%) | bank 0.33% at 5 mW per SRAM; top 1.92% on VDD and 1.85% on VSS on the sixth pass (ir check passed; its run wrote no final report, so `make ir-split` has not run); 2.69% on pass 4 | bank sign-off; top pass 6; top pass 4 |
+| SLVT at most 25% of cells | bank 0% (RVT and LVT only); top 0 of 155,975 cells | `make check-final-bank`; `make check-final-top` on top pass 7 ECO |
+| static IR drop at most 3% per rail (bank 1%, top 2%) | bank 0.33% at 5 mW per SRAM; top 1.92% on VDD and 1.85% on VSS; 2.25% over both levels (`scripts/ir_split.py`) | bank sign-off; top pass 7 |
 | planned cells: 38,000 per bank, 36,000 at top (at most 1.5 times) | bank 7,382 logic cells; top 72,656 in the frozen RTL's netlist, 72,462 after the reserve rework (over 54,000) | bank sign-off; top pass 5 sign-off; reserve rework |
-| about 170,000 placed cells | 205,516: 8 x 11,750 in the routed banks and 111,516 in the seventh pass's routed top (without taps and fill); 205,194 on the sixth pass | bank sign-off; top pass 7; top pass 6 |
+| about 170,000 placed cells | 207,487: 8 x 11,750 in the routed banks and 113,487 in the seventh pass's final top (without taps and fill); 205,516 before its ECO round | bank sign-off; top pass 7 ECO; top pass 7 |
 | B0 reserve: 150 ps of setup at SS at placement on the grant loop and into the readers, A0 and B0 | A0: +160.4 ps reader to reader, +160.6 ps from the scoreboard's view, +191.9 ps from the allocator, +186.3 ps into the judgement bound; B0: +160.5, +159.9, +210.6, +190.6 ps | reserve rework (margin round) |
-| B0 patch at most 400 top cells | no measurable growth when synthesized (72,465 against 72,462 logic cells); not yet applied as an ECO | reserve rework |
+| B0 patch at most 400 top cells | 5,118 added and 1,203 removed by the first patch stage (cones copied; proved equivalent by sign-off's equiv); 72,465 against 72,462 logic cells when synthesized; not met | B0 patch; reserve rework |
 
 ## Mutants
 
@@ -205,13 +196,13 @@ Debian's `rumur` and a C compiler; `python3 -m pytest` runs the model tests.
 | `make model` | the Murphi models, outside CI (about 7 minutes) |
 | `make cases` | regenerates the trace cases from the reference model |
 | `make bank-place`, `make bank-final` | the bank through global placement, or to the routed database |
-| `make top-place`, `make top-scan`, `make top-cts`, `make top-route`, `make top-final`, `make top-gds` | the top's stages, each from the previous stage's database |
+| `make top-place`, `make top-scan`, `make top-cts`, `make top-route`, `make top-routed`, `make top-eco-global`, `make top-eco`, `make top-final`, `make top-gds` | the top's stages, each from the previous stage's database (`top-eco-global` repairs the routed database on its extraction, `top-eco` routes every net again) |
 | `make flat-timing`, `make top-clock-report`, `make check-final-top` | the top's own checks on its final database |
 | `make ir-split` | each level's IR drop from its sign-off report against its share |
 | `make grant-reserve` | the B0 reserve's four path groups on a placed top (`CHECK_DB`, default `build/top/place.odb`) |
 | `make top-image-routed` | the routed top's picture from the final DEF |
 | `make scan-shift-bank`, `make scan-shift-top` | scan shift simulation of a level's final netlist |
-| `make b0-rtl` | applies the B0 patch to a copy of the RTL under `build/b0/` |
+| `make b0-rtl`, `make b0-synth`, `make b0-changes`, `make b0-patch` | the B0 patch on a copy of the RTL under `build/b0/`, its synthesis, the endpoints whose logic changes, and their cones copied into an A0 database (`B0_BASE_DB`) |
 
 `build/` is a link to a folder under `/var/cache` or a plain folder; every
 stage is redone when the content of its inputs changes.

@@ -96,3 +96,25 @@ $(B0)/wrong.odb: $(B0)/wrong_edits.txt flow/b0/patch.tcl
 .PHONY: b0-patch b0-patch-wrong
 b0-patch: $(B0)/patched.odb
 b0-patch-wrong: $(B0)/wrong.odb
+
+# TERMS
+# The change written at the RTL's own signals: each term that B0 adds is formed from A0 database nets, found
+# by signature against the A0 sources elaborated with their names, and only the loads of the redriven nets
+# move. The target stops when the patched netlist does not simulate as B0, and is not yet the stage's patch
+# method (runs/b0_patch_second.rst).
+B0_TERMS := $(B0)/terms
+B0_REFERENCE_LIBERTY = $(sort $(foreach group,INVBUF SIMPLE SEQ,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_RVT_SS_*)))
+
+$(B0_TERMS)/reference.blif: $(wildcard rtl/*.sv) flow/b0/reference.tcl
+	mkdir -p $(@D)
+	B0_REFERENCE_LIBERTY="$(B0_REFERENCE_LIBERTY) $(TOP_BANK_LIB)" B0_REFERENCE_FILES="$(TOP_SYNTH_FILES)" \
+		B0_REFERENCE_BLIF=$@ yosys -q -l $(B0_TERMS)/reference.log -c flow/b0/reference.tcl
+
+$(B0_TERMS)/edits.txt: $(B0_TERMS)/reference.blif $(B0)/base.txt $(B0)/synth.v flow/b0/terms.py flow/b0/cones.py \
+		flow/b0/netlist.py
+	set -o pipefail; python3 flow/b0/terms.py --base $(B0)/base.txt --reference $< --b0 $(B0)/synth.v \
+		--liberty $(B0_LIBERTY) $(TOP_BANK_LIB) --edits $@.new --work $(B0_TERMS) | tee $(B0_TERMS)/terms.log
+	mv $@.new $@
+
+.PHONY: b0-terms
+b0-terms: $(B0_TERMS)/edits.txt

@@ -1,0 +1,796 @@
+import argparse
+import hashlib
+import os
+import random
+import re
+import subprocess
+import sys
+
+import cones
+
+sys.setrecursionlimit(100000)
+from cones import Simulation, Vectors, endpoints, graph_of_dump, graph_of_verilog, label, register_name
+from netlist import read_liberty, read_verilog
+
+BUFFERS = {0b10}
+INVERTERS = {0b01}
+NEW_CELL_LIBRARIES = ("AO", "INVBUF", "OA", "SIMPLE")
+DONT_USE = ["*x1p*_ASAP7*", "*xp*_ASAP7*", "*f_ASAP7*", "ICG*", "SDF*", "DFF*", "DHL*", "DLL*", "TIE*", "HB*", "FA*", "HA*"]
+
+
+# REFERENCE
+# The A0 sources elaborated with no optimization (flow/b0/reference.tcl), so that every RTL wire keeps its
+# name and its own function. A register of the reference takes the same vector as the database register
+# of one of its names, inverted where the database cell gives QN.
+
+class Reference:
+    def __init__(self, path, cells):
+        self.cells = cells
+        self.gates = {}         # net -> (inputs, cubes, output polarity)
+        self.kit = {}           # net -> (cell, pin, {pin: net})
+        self.flops = {}         # Q net -> D net
+        self.leaves = set()
+        self.inputs = []
+        with open(path) as handle:
+            lines = handle.read().replace("\\\n", " ").splitlines()
+        index = 0
+        while index < len(lines):
+            fields = lines[index].split()
+            index += 1
+            if not fields:
+                continue
+            if fields[0] == ".inputs":
+                self.inputs += fields[1:]
+            elif fields[0] == ".names":
+                nets = fields[1:]
+                cubes = []
+                polarity = "1"
+                while index < len(lines) and lines[index] and not lines[index].startswith("."):
+                    row = lines[index].split()
+                    index += 1
+                    if len(row) == 1:
+                        cubes.append("")
+                        polarity = row[0]
+                    else:
+                        cubes.append(row[0])
+                        polarity = row[1]
+                self.gates[nets[-1]] = (nets[:-1], cubes, polarity)
+            elif fields[0] == ".latch":
+                self.flops[fields[2]] = fields[1]
+            elif fields[0] == ".subckt":
+                master = fields[1]
+                pins = dict(item.split("=", 1) for item in fields[2:])
+                cell = cells.get(master)
+                if master.startswith("$_") and "DFF" in master:
+                    self.flops[pins["Q"]] = pins.get("D")
+                elif cell is not None and not cell.sequential and cell.evaluate:
+                    for pin in cell.evaluate:
+                        self.kit[pins[pin]] = (master, pin, pins)
+                else:
+                    name = lines[index].split()[1] if index < len(lines) and lines[index].startswith(".cname") else master
+                    for pin, net in pins.items():
+                        direction = cell.pins.get(pin, cell.pins.get(pin.split("[")[0])) if cell else None
+                        if direction == "output":
+                            self.leaves.add((net, ("state", name, pin)))
+        self.aliases = {}
+        for net, (inputs, cubes, polarity) in self.gates.items():
+            if len(inputs) == 1 and cubes == ["1"] and polarity == "1":
+                self.aliases.setdefault(inputs[0], []).append(net)
+        self.leaf_of = {}
+        for net, key in self.leaves:
+            self.leaf_of[net] = key
+
+    def names_of(self, net):
+        result = []
+        stack = [net]
+        while stack:
+            item = stack.pop()
+            result.append(item)
+            stack.extend(self.aliases.get(item, ()))
+        return result
+
+    def bind(self, registers, vectors):
+        """Leaf values: database registers by name, ports and macro pins by their keys."""
+        self.value = {"$false": 0, "$true": cones.FULL, "$undef": 0}
+        unmatched = []
+        by_data = {}
+        for q in self.flops:
+            match = None
+            for name in self.names_of(q):
+                if name in registers:
+                    match = name
+                    break
+            if match is None:
+                unmatched.append(q)
+                continue
+            pin, inverted = registers[match]
+            value = vectors.of(("state", match, pin))
+            self.value[q] = value ^ cones.FULL if inverted else value
+            by_data.setdefault(self.source(self.flops[q]), q)
+
+        # Synthesis merges registers of one data input and drops those of a constant one, so such a register
+        # takes the value of the one that stayed.
+        missing = []
+        for q in unmatched:
+            data = self.source(self.flops[q])
+            if data in ("$false", "$true"):
+                self.value[q] = self.value[data]
+            elif data in by_data:
+                self.value[q] = self.value[by_data[data]]
+            else:
+                missing.append(q)
+                self.value[q] = vectors.of(("reference", q))
+        for net in self.inputs:
+            self.value[net] = vectors.of(("port", net))
+        for net, key in self.leaf_of.items():
+            self.value.setdefault(net, vectors.of(key))
+
+        # A register whose data input is constant or equal to another's in function, though not in form, was
+        # dropped or merged as well.
+        leaves = dict(self.value)
+        data_value = {}
+        for q in self.flops:
+            if q not in missing:
+                data_value.setdefault(self.of(self.flops[q]), q)
+        settled = {}
+        for q in missing:
+            data = self.of(self.flops[q])
+            if data in (0, cones.FULL):
+                settled[q] = data
+            elif data in data_value:
+                settled[q] = leaves[data_value[data]]
+        self.value = leaves
+        self.value.update(settled)
+        missing = [q for q in missing if q not in settled]
+        return len(unmatched), len(missing)
+
+    def source(self, net):
+        while net in self.gates:
+            inputs, cubes, polarity = self.gates[net]
+            if len(inputs) != 1 or cubes != ["1"] or polarity != "1":
+                break
+            net = inputs[0]
+        return net
+
+    def of(self, net):
+        stack = [net]
+        value = self.value
+        while stack:
+            current = stack[-1]
+            if current in value:
+                stack.pop()
+                continue
+            if current in self.gates:
+                inputs, cubes, polarity = self.gates[current]
+            elif current in self.kit:
+                master, pin, pins = self.kit[current]
+                inputs = [pins[name] for name in self.cells[master].inputs]
+            else:
+                value[current] = 0
+                stack.pop()
+                continue
+            waiting = [n for n in inputs if n not in value]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            stack.pop()
+            if current in self.gates:
+                result = 0
+                for cube in cubes:
+                    term = cones.FULL
+                    for bit, literal in zip(cube, inputs):
+                        if bit == "1":
+                            term &= value[literal]
+                        elif bit == "0":
+                            term &= ~value[literal]
+                    result |= term
+                if polarity == "0":
+                    result = ~result
+                value[current] = result & cones.FULL
+            else:
+                value[current] = self.cells[master].evaluate[pin]([value[n] for n in inputs]) & cones.FULL
+        return value[net]
+
+
+# VECTORS
+# Each leaf takes, in each of eight parts of a block, a bias of its own between 1/32 and 31/32, so that rare
+# conjunctions of control flags (a window asking, a slot starting) are reached in some part.
+
+class BiasedVectors(Vectors):
+    def block(self, seed, shared, name):
+        source = random.Random(hashlib.sha256(f"{seed}:biased:{name!r}".encode()).digest())
+        part = cones.BLOCK // 8
+        value = 0
+        for index in range(8):
+            depth = source.choice([0, 2, 4])
+            word = source.getrandbits(part)
+            for _ in range(depth):
+                word &= source.getrandbits(part)
+            if depth and source.random() < 0.5:
+                word = ~word & ((1 << part) - 1)
+            value |= word << (index * part)
+        return value
+
+
+class Mixed:
+    def __init__(self, seeds):
+        self.plain = Vectors(seeds)
+        self.biased = BiasedVectors(seeds)
+        self.shift = cones.BLOCK * len(seeds)
+
+    def of(self, name):
+        return self.plain.of(name) | (self.biased.of(name) << self.shift)
+
+
+# TERMS OF THE CHANGE
+# Each term redrives the database nets that carry one A0 signal with its B0 expression. An expression is a
+# tuple over RTL signals of the A0 reference: ("signal", name), ("not", x), ("and", ...), ("or", ...),
+# ("xor", x, y) and ("mux", select, when_one, when_zero).
+
+def signal(name):
+    return ("signal", name)
+
+
+def invert(x):
+    return ("not", x)
+
+
+def both(*items):
+    return ("and",) + items
+
+
+def either(*items):
+    return ("or",) + items
+
+
+def zero(*names):
+    return both(*[invert(signal(name)) for name in names])
+
+
+def terms(banks):
+    result = []
+
+    # SEQUENCERS
+    for reader in range(8):
+        unit = f"u_read_cluster.g_reader[{reader}].u_sequencer."
+        for entry in range(4):
+            result.append((f"{unit}servable[{entry}]",
+                           either(signal(f"{unit}servable[{entry}]"),
+                                  both(signal(f"{unit}entry_valid[{entry}]"),
+                                       invert(signal(f"{unit}newest_pass[{entry}]")),
+                                       signal(f"{unit}g_decode[{entry}].beyond_q")))))
+        result.append((f"{unit}newest_servable",
+                       either(signal(f"{unit}newest_servable"), signal(f"{unit}newest_beyond"))))
+        # Synthesis folds each grantable term into the logic that reads it, so where the term has no net of its
+        # own the nearest reader that has one is redriven: the kept ask wire, else the per-stream ask, else the
+        # request registers' inputs.
+        window_check = both(invert(signal(f"{unit}error_issue")), invert(signal(f"{unit}lost_now")),
+                            ("xor", signal(f"{unit}window_complete"), signal(f"{unit}beyond_now")))
+        if_window = [[(f"{unit}grantable_now", ("xor", signal(f"{unit}window_complete"), signal(f"{unit}beyond_now")))],
+                     [(f"{unit}window_ask", window_check)]]
+        committed = both(signal(f"{unit}in_service"), invert(signal(f"{unit}error_issue")),
+                         invert(signal(f"{unit}lost_now")), invert(signal(f"{unit}window_complete")),
+                         signal(f"{unit}beyond_now"))
+        for stream in range(2):
+            on_stream = signal(f"{unit}window_stream") if stream else invert(signal(f"{unit}window_stream"))
+            holds = [(f"{unit}hold_next[{2 * bank + stream}]",
+                      either(signal(f"{unit}hold_next[{2 * bank + stream}]"),
+                             both(invert(signal(f"{unit}rst")),
+                                  invert(signal(f"{unit}written_target[{2 * bank + stream}]")),
+                                  committed, on_stream, signal(f"{unit}window_bank[{bank}]"))))
+                     for bank in range(banks)]
+            result.append(if_window + [[(f"{unit}window_stream_ask[{stream}]",
+                                         both(signal(f"{unit}in_service"), window_check, on_stream))], holds])
+        grantable = ("xor", signal(f"{unit}window_complete"), signal(f"{unit}beyond_next"))
+        advance = both(invert(signal(f"{unit}last_now")), invert(signal(f"{unit}lost_next")), grantable)
+        if_grantable = [[(f"{unit}grantable_next", grantable)], [(f"{unit}advance_ask", advance)]]
+        for stream in range(2):
+            on_stream = signal(f"{unit}window_stream") if stream else invert(signal(f"{unit}window_stream"))
+            stream_ask = both(advance, on_stream)
+            requests = [(f"{unit}advance_next[{2 * bank + stream}]",
+                         both(invert(signal(f"{unit}rst")), invert(signal(f"{unit}written_target[{2 * bank + stream}]")),
+                              stream_ask, signal(f"{unit}advance_bank[{bank}]")))
+                        for bank in range(banks)]
+            result.append(if_grantable + [[(f"{unit}advance_stream[{stream}]", stream_ask)], requests])
+
+    # SCOREBOARD BOUNDS
+    for slot in range(16):
+        unit = f"u_read_cluster.u_scoreboard.g_slot[{slot}]."
+        state_low = signal(f"{unit}state_q[0]")
+        state_high = signal(f"{unit}state_q[1]")
+        capturing = both(state_high, invert(state_low))
+        complete_after = both(invert(signal(f"u_read_cluster.u_scoreboard.clear[{slot}]")),
+                              either(both(state_low, either(state_high, zero(*[f"{unit}last_offset_q[{i}]"
+                                                                               for i in range(11)]))),
+                                     both(capturing, signal(f"{unit}beat_valid_own"),
+                                          signal(f"u_read_cluster.u_scoreboard.reach_length[{slot}]"))))
+        for bit in range(8):
+            result.append((f"{unit}bound_row_next[{bit}]",
+                           either(signal(f"{unit}bound_row_next[{bit}]"),
+                                  both(signal(f"{unit}count_row_next[{bit}]"), invert(complete_after)))))
+        result.append((f"{unit}bound_row_next[8]",
+                       ("mux", complete_after, signal(f"{unit}bound_row_next[8]"),
+                        either(signal(f"{unit}saturated_next"), signal(f"{unit}count_row_next[8]")))))
+        for bit in range(3):
+            result.append((f"{unit}bound_bank_next[{bit}]",
+                           both(signal(f"{unit}bound_bank_next[{bit}]"), complete_after)))
+
+    # REVISION
+    # The identification word reads REVISION 1 in bits 15 to 8, so bit 8 is set on a read of index 0.
+    slave = "u_ahb_slave."
+    result.append(("ahb_hrdata[8]",
+                   either(signal("ahb_hrdata[8]"),
+                          both(signal(f"{slave}phase_read"), zero(*[f"{slave}phase_index[{i}]" for i in range(10)])))))
+    return result
+
+
+def evaluate(expression, reference):
+    kind = expression[0]
+    if kind == "signal":
+        if expression[1] not in reference.gates and expression[1] not in reference.value \
+                and expression[1] not in reference.kit:
+            raise SystemExit(f"the reference has no signal {expression[1]}")
+        return reference.of(expression[1])
+    values = [evaluate(item, reference) for item in expression[1:]]
+    if kind == "not":
+        return values[0] ^ cones.FULL
+    if kind == "and":
+        result = cones.FULL
+        for value in values:
+            result &= value
+        return result
+    if kind == "or":
+        result = 0
+        for value in values:
+            result |= value
+        return result
+    if kind == "xor":
+        return values[0] ^ values[1]
+    if kind == "mux":
+        return (values[0] & values[1]) | (~values[0] & values[2] & cones.FULL)
+    raise ValueError(kind)
+
+
+# DATABASE NETS
+def fanout(graph, nets):
+    seen = set()
+    stack = list(nets)
+    while stack:
+        net = stack.pop()
+        for instance, pin in graph.loads.get(net, ()):
+            if instance == "port" or not graph.combinational(instance):
+                continue
+            for output in graph.outputs[instance]:
+                out_net = graph.pins[instance][output]
+                if out_net not in seen:
+                    seen.add(out_net)
+                    stack.append(out_net)
+    return seen
+
+
+def distance(one, other):
+    return abs(one[0] - other[0]) + abs(one[1] - other[1])
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--base", required=True, help="connectivity dump of the A0 database")
+    parser.add_argument("--reference", required=True, help="A0 sources elaborated with their names, as BLIF")
+    parser.add_argument("--b0", required=True, help="B0 synthesized netlist, the check's reference")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--edits", required=True)
+    parser.add_argument("--work", required=True, help="folder for the mapping and the reports")
+    parser.add_argument("--leave-out", default="", help="a term left out, by the start of its signal name")
+    arguments = parser.parse_args()
+    os.makedirs(arguments.work, exist_ok=True)
+
+    cells = read_liberty(arguments.liberty)
+    base, layout = graph_of_dump(arguments.base, cells)
+    reference = Reference(arguments.reference, cells)
+
+    # SIGNATURES
+    seeds = [f"terms{index}" for index in range(4)]
+    cones.WIDTH = cones.BLOCK * len(seeds) * 2
+    cones.FULL = (1 << cones.WIDTH) - 1
+    vectors = Mixed(seeds)
+    registers = {}
+    for instance in base.masters:
+        cell = cells.get(base.masters[instance])
+        if cell is not None and cell.sequential and base.outputs[instance] and not instance.startswith("spare_"):
+            pin = base.outputs[instance][0]
+            registers[register_name(instance)] = (pin, pin.endswith("N"))
+    unmatched, missing = reference.bind(registers, vectors)
+    print(f"reference registers: {len(reference.flops)}; {unmatched} without a database register of their name, "
+          f"{missing} of them with no merged or constant counterpart")
+    values = Simulation(base, "base", vectors)
+    spares = {name for name in base.masters if name.startswith("spare_")}
+    clocks = cones.clock_cells(base, ["clk_core", "clk_fabric"])
+    by_value = {}
+    for net in list(base.driver):
+        driver = base.driver[net]
+        if driver[0] == "const" or driver[0] in spares or driver[0] in clocks:
+            continue
+        by_value.setdefault(values.of(net), []).append(net)
+
+    # A weak signature, with almost every bit alike, is trusted only where few nets share it, because a
+    # rarely set signal has few lookalikes while a near constant has hundreds.
+    def trusted(value):
+        if not cones.weak(value):
+            return True
+        ones = value.bit_count()
+        return 16 <= ones <= cones.WIDTH - 16 and len(by_value.get(value, ())) + len(by_value.get(value ^ cones.FULL, ())) <= 4
+
+    def driver_location(net):
+        driver = base.driver.get(net)
+        if driver is None or driver[0] in ("port", "const"):
+            return None
+        return layout.location.get(driver[0])
+
+    def passes_through(net):
+        instance = base.logic_driver(net)
+        if instance is None:
+            return None
+        cell = cells[base.masters[instance]]
+        if len(cell.inputs) == 1 and cell.tables[base.driver[net][1]] in BUFFERS | INVERTERS:
+            return base.pins[instance][cell.inputs[0]]
+        return None
+
+    # REGISTER INPUTS
+    # A signal that is the data input of a register is found at that register's D pin, walked back through
+    # buffers. This holds where vectors rarely reach a value (a saturated count) and signatures are weak.
+    def root_of(net):
+        while True:
+            instance = base.logic_driver(net)
+            if instance is None or not base.buffer(instance) or len(base.loads.get(net, ())) == 0:
+                return net
+            source = base.pins[instance][cells[base.masters[instance]].inputs[0]]
+            if base.logic_driver(source) is None:
+                return net
+            net = source
+
+    instance_of = {register_name(name): name for name in base.masters}
+    data_nets = {}
+    for q, data in reference.flops.items():
+        for name in reference.names_of(q):
+            instance = instance_of.get(name)
+            if instance is not None and "D" in base.pins.get(instance, {}) and name in registers:
+                data_nets.setdefault(reference.source(data), set()).add(root_of(base.pins[instance]["D"]))
+                break
+
+    data_of = {net: data for data, nets in data_nets.items() for net in nets}
+
+    def structural(name):
+        nets = data_nets.get(reference.source(name))
+        if not nets:
+            return None
+        value = reference.of(name)
+        for net in nets:
+            if not cones.weak(value) and values.of(net) != value:
+                raise SystemExit(f"the D pin net {layout.raw_net[net]} does not simulate as {name}")
+        return sorted(nets)
+
+    # TARGETS
+    # The nets that carry an A0 signal, in either polarity, are its class. Those not fed by a buffer or an
+    # inverter from another net of the class are its roots, and every load of a root moves to the B0 net.
+    def carried(name):
+        if structural(name):
+            return True
+        value = reference.of(name)
+        return trusted(value) and any(base.loads.get(net) for net in by_value.get(value, []) + by_value.get(value ^ cones.FULL, []))
+
+    selected = []
+    chosen = {}
+    for term in terms(8):
+        options = term if isinstance(term, list) else [[term]]
+        for option in options:
+            names = [name for name, expression in option]
+            if all(name in chosen or carried(name) for name in names):
+                for name, expression in option:
+                    if name not in chosen:
+                        chosen[name] = expression
+                        selected.append((name, expression))
+                break
+        else:
+            raise SystemExit(f"no database net carries {options[0][0][0]}")
+    if arguments.leave_out:
+        kept = [term for term in selected if not term[0].startswith(arguments.leave_out)]
+        print(f"left out on request: {len(selected) - len(kept)} term(s) of {arguments.leave_out}")
+        selected = kept
+    roots = {}
+    for name, expression in selected:
+        value = evaluate(signal(name), reference)
+        found = structural(name)
+        if found is not None:
+            roots[name] = [(net, False) for net in found]
+            continue
+        members = {net: False for net in by_value.get(value, ())}
+        members.update({net: True for net in by_value.get(value ^ cones.FULL, ())})
+        members = {net: inverted for net, inverted in members.items()
+                   if data_of.get(net, reference.source(name)) == reference.source(name)}
+        if not trusted(value) and not (16 <= value.bit_count() <= cones.WIDTH - 16 and len(members) <= 4):
+            raise SystemExit(f"{name} has a weak signature and is no register input")
+        found = [(net, inverted) for net, inverted in members.items() if passes_through(net) not in members]
+        found = [(net, inverted) for net, inverted in found
+                 if base.logic_driver(net) is not None and base.loads.get(net)]
+        if not found:
+            raise SystemExit(f"no database net carries {name}")
+        if any(direction == "output" for net, _ in found for direction, port_net in base.ports.values()
+               if port_net == net):
+            raise SystemExit(f"{name} drives a port without a buffer")
+        roots[name] = sorted(found)
+    root_nets = {net for found in roots.values() for net, _ in found}
+    tainted = fanout(base, root_nets) - root_nets
+    print(f"terms: {len(selected)}; root nets: {len(root_nets)}; nets downstream of them: {len(tainted)}")
+
+    # CUT
+    # Every subterm that the database already carries is read from the net nearest the term's loads. A
+    # signal that it lacks is opened into its gates in the reference, down to nets that it carries. What is
+    # left is written as logic between those nets and mapped onto kit cells.
+    inputs = {}
+    assigns = []
+    outputs = {}
+    wires = {}
+    opened = set()
+
+    def place_of(name):
+        spots = [driver_location(net) for net, _ in roots[name]]
+        spots = [spot for spot in spots if spot is not None]
+        return (sum(s[0] for s in spots) // len(spots), sum(s[1] for s in spots) // len(spots))
+
+    # A term may read its own roots, which keep their A0 drivers, but no other net whose value the patch
+    # changes.
+    def usable(net, owner):
+        if any(net == root for root, _ in roots[owner]):
+            return True
+        return net not in tainted and net not in root_nets
+
+    def existing(value, owner, spot, name=None):
+        if name is not None:
+            found = structural(name)
+            if found is not None and all(usable(net, owner) for net in found):
+                net = min(found, key=lambda n: (distance(driver_location(n) or (0, 0), spot), n))
+                return inputs.setdefault(net, f"i{len(inputs)}")
+        if not trusted(value):
+            return None
+        for polarity, wanted in (("", value), ("~", value ^ cones.FULL)):
+            candidates = [net for net in by_value.get(wanted, ()) if usable(net, owner)]
+            if candidates:
+                net = min(candidates, key=lambda n: (distance(driver_location(n) or (0, 0), spot), n))
+                return polarity + inputs.setdefault(net, f"i{len(inputs)}")
+        return None
+
+    def open_signal(name, owner, spot):
+        key = (name, owner)
+        if key in wires:
+            return wires[key]
+        found = existing(reference.of(name), owner, spot, name)
+        if found is not None:
+            wires[key] = found
+            return found
+        if name in reference.gates:
+            nets, cubes, polarity = reference.gates[name]
+            parts = [open_signal(net, owner, spot) for net in nets]
+            products = []
+            for cube in cubes:
+                literals = [part if bit == "1" else f"~{part}" for bit, part in zip(cube, parts) if bit != "-"]
+                products.append("(" + " & ".join(literals or ["1'b1"]) + ")")
+            body = " | ".join(products) or "1'b0"
+            if polarity == "0":
+                body = f"~({body})"
+        elif name in reference.kit:
+            master, pin, pins = reference.kit[name]
+            parts = [open_signal(pins[item], owner, spot) for item in cells[master].inputs]
+            body = re.sub(r"v\[(\d+)\]", lambda match: parts[int(match.group(1))], cells[master].source[pin])
+            body = body.replace("(-1)", "1'b1")
+        elif name in ("$false", "$true") or reference.of(name) in (0, cones.FULL):
+            body = "1'b0" if reference.of(name) == 0 else "1'b1"
+        else:
+            raise SystemExit(f"no database net carries {name}, which {owner} reads")
+        opened.add(name)
+        wire = f"w{len(wires)}"
+        assigns.append(f"  wire {wire};")
+        assigns.append(f"  assign {wire} = {body};")
+        wires[key] = wire
+        return wire
+
+    def cut(expression, owner, spot):
+        kind = expression[0]
+        if kind == "signal":
+            return open_signal(expression[1], owner, spot)
+        found = existing(evaluate(expression, reference), owner, spot)
+        if found is not None:
+            return found
+        parts = [cut(item, owner, spot) for item in expression[1:]]
+        if kind == "not":
+            return f"(~{parts[0]})"
+        if kind == "and":
+            return "(" + " & ".join(parts) + ")"
+        if kind == "or":
+            return "(" + " | ".join(parts) + ")"
+        if kind == "xor":
+            return f"({parts[0]} ^ {parts[1]})"
+        return f"({parts[0]} ? {parts[1]} : {parts[2]})"
+
+    for index, (name, expression) in enumerate(selected):
+        body = cut(expression, name, place_of(name))
+        polarities = {inverted for _, inverted in roots[name]}
+        for inverted in sorted(polarities):
+            port = f"o{index}{'n' if inverted else 'p'}"
+            outputs[(name, inverted)] = port
+            assigns.append(f"  assign {port} = {'~' if inverted else ''}{body};")
+    print(f"reference nets opened into gates: {len(opened)}")
+
+    stem = f"{arguments.work}/terms"
+    with open(f"{stem}.v", "w") as handle:
+        ports = [f"input {port}" for port in inputs.values()] + [f"output {port}" for port in outputs.values()]
+        handle.write("module terms (\n  " + ",\n  ".join(ports) + "\n);\n" + "\n".join(assigns) + "\nendmodule\n")
+
+    # MAPPING
+    libraries = [path for path in arguments.liberty
+                 if any(f"_{group}_RVT_" in os.path.basename(path) for group in NEW_CELL_LIBRARIES)]
+    dont_use = " ".join(f"-dont_use {pattern}" for pattern in DONT_USE)
+    liberty = " ".join(f"-liberty {path}" for path in libraries)
+    script = (f"read_verilog {stem}.v; synth -top terms -flatten; abc {liberty} {dont_use}; opt_clean -purge; "
+              f"stat {liberty}; write_verilog -noattr {stem}_mapped.v")
+    subprocess.run(["yosys", "-q", "-l", f"{stem}_mapped.log", "-p", script], check=True)
+    mapped = read_verilog(f"{stem}_mapped.v", cells)
+
+    # EDITS
+    # Internal nets of the mapped logic get new names. Its inputs are the database nets of the cut, and its
+    # outputs are the B0 nets. A new cell stands at the mean of its loads.
+    alias = dict(mapped.assigns)
+    port_net = {port: net for net, port in inputs.items()}
+
+    def resolve(net):
+        seen = set()
+        while not isinstance(net, tuple) and net in alias and net not in seen:
+            seen.add(net)
+            net = alias[net]
+        return net
+
+    def database_name(net):
+        net = resolve(net)
+        if isinstance(net, tuple):
+            raise SystemExit("the mapped logic holds a constant")
+        if net in port_net:
+            return layout.raw_net[port_net[net]]
+        return f"b0_net_{re.sub(r'[^A-Za-z0-9]', '_', net)}"
+
+    new_cells = {}
+    for instance, (master, pins) in mapped.instances.items():
+        name = f"b0_cell_{len(new_cells)}"
+        new_cells[name] = (master, {pin: database_name(net) for pin, net in pins.items()})
+    moves = []
+    for (name, inverted), port in outputs.items():
+        for net, root_inverted in roots[name]:
+            if root_inverted != inverted:
+                continue
+            for instance, pin in sorted(base.loads.get(net, ())):
+                moves.append((instance, pin, net, database_name(port)))
+
+    # Placement, from the loads back to the cut
+    loads_of = {}
+    for instance, pin, old, new in moves:
+        loads_of.setdefault(new, []).append(layout.location[instance])
+    location = {}
+    output_of = {}
+    for name, (master, pins) in new_cells.items():
+        for pin, net in pins.items():
+            if cells[master].pins.get(pin) == "output":
+                output_of[name] = net
+    remaining = dict(new_cells)
+    while remaining:
+        progress = False
+        for name in list(remaining):
+            master, pins = remaining[name]
+            readers = [other for other, (m, p) in new_cells.items() if other != name
+                       and output_of[name] in [n for q, n in p.items() if cells[m].pins.get(q) == "input"]]
+            if any(reader in remaining for reader in readers):
+                continue
+            spots = loads_of.get(output_of[name], []) + [location[reader] for reader in readers]
+            if not spots:
+                raise SystemExit(f"{name} ({master}, output {output_of[name]}) has no load")
+            location[name] = (sum(s[0] for s in spots) // len(spots), sum(s[1] for s in spots) // len(spots))
+            del remaining[name]
+            progress = True
+        if not progress:
+            raise SystemExit("the mapped logic has a loop")
+
+    # Dead logic: A0 cells whose every load moved away and that feed nothing else
+    moved_pins = {(instance, pin) for instance, pin, old, new in moves}
+    read_nets = {net for master, pins in new_cells.values() for pin, net in pins.items()
+                 if cells[master].pins.get(pin) == "input"}
+    load_count = {net: len(loads) for net, loads in base.loads.items()}
+    for instance, pin in moved_pins:
+        load_count[base.pins[instance][pin]] -= 1
+    removed = []
+    worklist = sorted(root_nets)
+    while worklist:
+        net = worklist.pop()
+        instance = base.logic_driver(net)
+        if instance is None or instance in removed or instance in spares or instance in clocks \
+                or instance in layout.dont_touch:
+            continue
+        outputs_of = [base.pins[instance][pin] for pin in base.outputs[instance]]
+        if any(load_count.get(out, 0) > 0 or layout.raw_net[out] in read_nets for out in outputs_of):
+            continue
+        removed.append(instance)
+        for pin, input_net in base.pins[instance].items():
+            if pin not in base.outputs[instance]:
+                load_count[input_net] -= 1
+                worklist.append(input_net)
+
+    lines = []
+    for net in sorted({net for master, pins in new_cells.values() for net in pins.values()
+                       if net.startswith("b0_net_")}):
+        lines.append(["net", net])
+    for name, (master, pins) in new_cells.items():
+        lines.append(["cell", name, master, location[name][0], location[name][1], "-"])
+    for instance, pin, old, new in moves:
+        lines.append(["disconnect", layout.raw[instance], pin])
+        lines.append(["connect", layout.raw[instance], pin, new])
+    for name, (master, pins) in new_cells.items():
+        for pin, net in pins.items():
+            lines.append(["connect", name, pin, net])
+    for instance in removed:
+        lines.append(["remove", layout.raw[instance]])
+
+    # CHECK BY SIMULATION
+    # The patched netlist is simulated against the B0 netlist at every endpoint on vectors that the cut has
+    # not seen. Equal values are only evidence, and the sign-off equivalence check is the judge.
+    patched = cones.Graph(cells)
+    plain = {raw: name for name, raw in layout.raw_net.items()}
+    pins_of = {name: dict(base.pins[name]) for name in base.masters}
+    for instance, pin, old, new in moves:
+        pins_of[instance][pin] = plain.get(new, new)
+    for instance in removed:
+        del pins_of[instance]
+    for name in pins_of:
+        outputs_set = set(base.outputs[name])
+        patched.add_instance(name, base.masters[name], pins_of[name],
+                             lambda pin, o=outputs_set: "output" if pin in o else "input")
+    for name, (master, pins) in new_cells.items():
+        patched.add_instance(name, master, {pin: plain.get(net, net) for pin, net in pins.items()},
+                             cones.liberty_direction(cells, master))
+    for bit, (direction, net) in base.ports.items():
+        patched.add_port(bit, direction, net)
+    b0 = graph_of_verilog(arguments.b0, cells)
+    check_seeds = ["check0", "check1"]
+    cones.WIDTH = cones.BLOCK * len(check_seeds) * 2
+    cones.FULL = (1 << cones.WIDTH) - 1
+    check_vectors = Mixed(check_seeds)
+    patched_values = Simulation(patched, "base", check_vectors)
+    b0_values = Simulation(b0, "b0", check_vectors)
+    patched_ends = endpoints(patched)
+    b0_ends = endpoints(b0)
+    shared = [end for end in b0_ends if end in patched_ends]
+    wrong = [end for end in shared if patched_values.of(patched_ends[end]) != b0_values.of(b0_ends[end])]
+
+    with open(arguments.edits, "w") as handle:
+        for line in lines:
+            handle.write("\t".join(str(field) for field in line) + "\n")
+    with open(f"{arguments.work}/terms_points.txt", "w") as handle:
+        for name, found in roots.items():
+            for net, inverted in found:
+                handle.write(f"{name}\t{layout.raw_net[net]}\t{'inverted' if inverted else 'as is'}\n")
+    masters = {}
+    for master, pins in new_cells.values():
+        masters[master] = masters.get(master, 0) + 1
+    print(f"cut inputs: {len(inputs)}; new cells: {len(new_cells)}; pins moved: {len(moves)}; "
+          f"dead cells removed: {len(removed)}")
+    for master in sorted(masters):
+        print(f"  {masters[master]:4d}  {master}")
+    print(f"simulation against B0: {len(wrong)} of {len(shared)} shared endpoints differ")
+    groups = {}
+    for end in wrong:
+        key = re.sub(r"\[\d+\]", "[]", label(end))
+        groups[key] = groups.get(key, 0) + 1
+    for key in sorted(groups):
+        print(f"  differs: {groups[key]:4d}  {key}")
+    if wrong and not arguments.leave_out:
+        raise SystemExit("the patched netlist does not simulate as B0")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -10,7 +10,10 @@ set build [expr {[info exists ::env(TOP_BUILD_DIR)] ? $::env(TOP_BUILD_DIR) : "b
 if {[info exists ::env(TOP_THREADS)]} {
   set_thread_count $::env(TOP_THREADS)
 }
-read_db $build/eco_global.odb
+# The first round routes eco_global.odb into eco.odb, the closure round closure_global.odb into closure.odb.
+set route_from [expr {[info exists ::env(TOP_ECO_ROUTE_FROM)] ? $::env(TOP_ECO_ROUTE_FROM) : "eco_global"}]
+set route_to [expr {[info exists ::env(TOP_ECO_ROUTE_TO)] ? $::env(TOP_ECO_ROUTE_TO) : "eco"}]
+read_db $build/$route_from.odb
 set block [ord::get_db_block]
 source flow/top/routing_layers.tcl
 file mkdir $build/reports
@@ -37,9 +40,9 @@ if {$chain} {
 }
 
 set iterations [expr {[info exists ::env(TOP_DROUTE_ITERATIONS)] ? [list -droute_end_iter $::env(TOP_DROUTE_ITERATIONS)] : {}}]
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 {*}$iterations
-check_antennas -report_file $build/reports/eco_antennas.rpt
+detailed_route -output_drc $build/reports/${route_to}_drc.rpt -verbose 1 {*}$iterations
+check_antennas -report_file $build/reports/${route_to}_antennas.rpt
 if {![design_is_routed]} {
   error "nets are left unrouted"
 }
-write_db $build/eco.odb
+write_db $build/$route_to.odb

@@ -113,10 +113,10 @@ $(eval $(call top_stamp,route,$(TOP_BUILD)/cts.odb $(TOP_BANK_LIBS) flow/top/rou
 $(eval $(call top_stamp,routed,$(TOP_BUILD)/route.odb $(TOP_BANK_LIBS) flow/top/final.tcl $(TOP_MODES)))
 $(eval $(call top_stamp,eco_global,$(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.spef $(TOP_BANK_LIBS) flow/top/eco.tcl flow/top/clock_pins.tcl flow/top/groute_clock_balance.tcl flow/top/routing_layers.tcl $(TOP_MODES)))
 $(eval $(call top_stamp,eco,$(TOP_BUILD)/eco_global.odb flow/top/eco_route.tcl flow/top/chain_guides.tcl flow/top/routing_layers.tcl))
-$(eval $(call top_stamp,eco_final,$(TOP_BUILD)/eco.odb $(TOP_BANK_LIBS) flow/top/final.tcl $(TOP_MODES)))
-$(eval $(call top_stamp,closure_global,$(TOP_BUILD)/eco_final.odb $(TOP_BUILD)/eco_final.spef $(TOP_BANK_LIBS) flow/top/closure.tcl flow/top/routing_layers.tcl $(TOP_MODES)))
+$(eval $(call top_stamp,final,$(TOP_BUILD)/eco.odb $(TOP_BANK_LIBS) flow/top/final.tcl $(TOP_MODES)))
+$(eval $(call top_stamp,closure_global,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_BANK_LIBS) flow/top/closure.tcl flow/top/routing_layers.tcl $(TOP_MODES)))
 $(eval $(call top_stamp,closure,$(TOP_BUILD)/closure_global.odb flow/top/eco_route.tcl flow/top/routing_layers.tcl))
-$(eval $(call top_stamp,final,$(TOP_BUILD)/closure.odb $(TOP_BANK_LIBS) flow/top/final.tcl $(TOP_MODES)))
+$(eval $(call top_stamp,closure_final,$(TOP_BUILD)/closure.odb $(TOP_BANK_LIBS) flow/top/final.tcl $(TOP_MODES)))
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/stamps/cts.sha
 	$(TOP_STAGE) $(TOP_BUILD)/cts.log flow/top/cts.tcl
@@ -138,26 +138,25 @@ $(TOP_BUILD)/eco_global.odb: $(TOP_BUILD)/stamps/eco_global.sha
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/stamps/eco.sha
 	$(TOP_STAGE) $(TOP_BUILD)/eco_route.log flow/top/eco_route.tcl
 
-# The first round's database, filled and extracted for the closure round.
-$(TOP_BUILD)/eco_final.odb: $(TOP_BUILD)/stamps/eco_final.sha
-	export TOP_FINAL_FROM=eco TOP_FINAL_TO=eco_final; $(TOP_STAGE) $(TOP_BUILD)/eco_final.log flow/top/final.tcl
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/stamps/final.sha
+	export TOP_FINAL_FROM=eco TOP_FINAL_TO=final; $(TOP_STAGE) $(TOP_BUILD)/final.log flow/top/final.tcl
 
-$(TOP_BUILD)/eco_final.spef: $(TOP_BUILD)/eco_final.odb ;
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb ;
 
 # CLOSURE ROUND
-# Hold cells that the first round put on failing setup paths are taken out and hold is repaired again with
-# setup judged in the functional mode; the reset synchronizer gets its removal delay (closure_global.odb).
-# Every signal net is then routed again from its guides (closure.odb).
+# Opt-in, and not part of the final database: on the seventh pass it left setup at -510.9 ps at SS against
+# -398.8 ps (runs/top_a0_closure.rst). Hold cells that the ECO round put on failing setup paths are taken
+# out and hold is repaired again with setup judged in the functional mode, the reset synchronizer gets its
+# removal delay (closure_global.odb), every signal net is routed again (closure.odb), and the result is
+# filled and extracted (closure_final.odb).
 $(TOP_BUILD)/closure_global.odb: $(TOP_BUILD)/stamps/closure_global.sha
 	$(TOP_STAGE) $(TOP_BUILD)/closure.log flow/top/closure.tcl
 
 $(TOP_BUILD)/closure.odb: $(TOP_BUILD)/stamps/closure.sha
 	export TOP_ECO_ROUTE_FROM=closure_global TOP_ECO_ROUTE_TO=closure; $(TOP_STAGE) $(TOP_BUILD)/closure_route.log flow/top/eco_route.tcl
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/stamps/final.sha
-	export TOP_FINAL_FROM=closure TOP_FINAL_TO=final; $(TOP_STAGE) $(TOP_BUILD)/final.log flow/top/final.tcl
-
-$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb ;
+$(TOP_BUILD)/closure_final.odb: $(TOP_BUILD)/stamps/closure_final.sha
+	export TOP_FINAL_FROM=closure TOP_FINAL_TO=closure_final; $(TOP_STAGE) $(TOP_BUILD)/closure_final.log flow/top/final.tcl
 
 # Detailed routing again from the database saved after global route and repair.
 top-route-detail:
@@ -193,14 +192,14 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/gds.sha $(TOP_BUILD)/klayout.lyt
 		-e "purpose 'BLK' - layer is ignored"; then \
 		rm -f $@; exit 1; fi
 
-.PHONY: top-cts top-route top-route-detail top-route-from-groute top-routed top-eco-global top-eco top-eco-final \
-	top-closure-global top-closure top-final top-gds
+.PHONY: top-cts top-route top-route-detail top-route-from-groute top-routed top-eco-global top-eco top-final top-gds \
+	top-closure-global top-closure top-closure-final
 top-routed: $(TOP_BUILD)/routed.odb
 top-eco-global: $(TOP_BUILD)/eco_global.odb
 top-eco: $(TOP_BUILD)/eco.odb
-top-eco-final: $(TOP_BUILD)/eco_final.odb
 top-closure-global: $(TOP_BUILD)/closure_global.odb
 top-closure: $(TOP_BUILD)/closure.odb
+top-closure-final: $(TOP_BUILD)/closure_final.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/route.odb
 top-final: $(TOP_BUILD)/final.odb

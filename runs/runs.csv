@@ -64,3 +64,6 @@ top_a0_pass7,ce385af,capbuf,eco_global,-0.1762,,0.0050,,,,,"ECO round before det
 top_a0_pass7,a68e0bf,capbuf,eco_final,-0.3988,-301.35,-0.0183,0,0,17728,113487,"every signal net routed again from its guides, 8 threads beside a sign-off run, DR 2 h 39 min, 43.4 GB; hold -0.0042 SS and -0.0183 FF; worst setup now the south readers' request inputs through the round's hold cells; 5182 slew violations; the try with the lane chain guides moved up stood at 24849 violations at 10% of the first pass and was stopped"
 top_a0_pass7,52e5041,capbuf,signoff_routed,-0.37307,-430.2,-0.0975,0,0,17593,111516,"whole signoff run on the routed database: SIGNOFF FAIL, 24 passed; routing failed only on its stale pending row; open size, slack, clocks, electrical, levels (bank report older than RTL), record; drc on 1169 of 5842 windows; ir 1.92% VDD, 1.85% VSS; 18520 s"
 top_a0_pass7,1711304,capbuf,signoff_final_slack,-0.39885,-301.3,-0.018291,,,17728,113487,"signoff --only slack,electrical on the final database after the ECO round: TT setup -0.0594, hold -0.0042 SS / -0.0053 TT / -0.0183 FF (26 endpoints), removal -0.1313 SS in the test modes, 5158 slew pins SS"
+top_a0_pass7,cf71a99,capbuf,signoff_final,-0.39885,-301.3,-0.131342,0,0,17728,113487,"whole signoff run with --record on the final database after the ECO round: SIGNOFF OPEN, 26 passed; open size, slack, clocks (port skew 81.5 ps SS, 56.3 TT, 64.0 FF), electrical (5158 slew pins SS); routing, levels, drc (1169 of 5842 windows), ir, power 301.4 mW pass; hold figure is the reset synchronizer's removal in the test modes; 17850 s at 7 cores"
+top_a0_closure,897dad7,capbuf,closure_global,-0.2188,,-0.0430,,,,,"closure round at global route on the final database's extraction (changed nets on placement estimates): 776 hold cells on failing setup paths removed, sizing, 1154 hold buffers in the functional mode with scan_en free, 6 delay cells at the reset synchronizer (removal +25 ps SS); hold SS -0.0235"
+top_a0_closure,897dad7,capbuf,closure_final,-0.5109,-344.5,-0.0143,0,0,17761,113871,"every signal net routed again, 8 threads beside a sign-off run, DR 2 h 7 min, 9 iterations, 39.4 GB; flow's report: hold -0.0025 SS; worst setup rdreq6_slot[3] through new hold cells ahead of its fanout; 5259 slew violations; worse than the ECO round, so the stage stays opt-in; sign-off not run on it"

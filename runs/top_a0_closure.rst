@@ -27,8 +27,9 @@ arrival that the input budget counts from.
 Fix
 ---
 
-``flow/top/closure.tcl`` (``make top-closure-global``) starts from the first
-round's database, filled and extracted (``eco_final``):
+``flow/top/closure.tcl`` (``make top-closure-global``) starts from the final
+database of the ECO round, filled and extracted (the run below read a copy of
+it named ``eco_final``):
 
 * every hold cell through which a functional setup path fails at SS is
   removed (776 cells);
@@ -76,3 +77,63 @@ after the port reference there and the ``newest_select`` register's on it, so
 hold at one and setup at the other cannot both be met with delay cells. The
 port registers' clock arrivals must be brought together, which sign-off's port
 skew check asks for in any case.
+
+Routed result
+-------------
+
+``make top-closure`` routed every signal net again at 8 threads, beside a
+whole sign-off run, in 2 h 7 min (39.4 GB peak). The router was clean after
+nine iterations (37,077 and 4,846 violations after the first two), with no
+antenna violation. Filled and extracted by ``flow/top/final.tcl`` into
+``closure_final``, the flow's own report reads::
+
+  func     setup at SS  -510.9 ps (tns -344520.7 ps), hold at SS   -2.5 ps, hold at FF  -14.3 ps
+  electrical violations: slew 5259 capacitance 1 fanout 0
+  cells 113871 without taps and fill, cell area 17761 um2
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow's report, functional mode)
+     - ECO round (final)
+     - closure round, global route
+     - closure round, routed
+   * - setup at SS
+     - -398.8 ps
+     - -218.8 ps
+     - -510.9 ps
+   * - setup TNS at SS
+     - -301.4 ns
+     - not read
+     - -344.5 ns
+   * - hold at SS / FF
+     - -4.2 / -18.3 ps
+     - -23.5 / -43.0 ps
+     - -2.5 / -14.3 ps
+   * - slew violations
+     - 5,182
+     - not read
+     - 5,259
+   * - cells
+     - 113,487
+     - not read
+     - 113,871
+
+The worst setup path after routing is again ``rdreq6_slot[3]`` into reader
+6's ``newest_select``, through the delay cells that hold repair put ahead of
+the input's fanout. The placement estimates that judged setup during the
+repair read those short new nets far lower than their extraction, so the
+round did not hold its gain. Sign-off's checks were not run on
+``closure_final``, and its removal at the reset synchronizer was read only
+in the stage (+25 ps at SS).
+
+Outcome
+-------
+
+The round makes setup worse, so it stays an opt-in stage (``make
+top-closure-global``, ``top-closure``, ``top-closure-final``) and the final
+database remains the ECO round's. The next attempt moves the port registers'
+clock arrivals together first (the early queue and late newest registers of
+the south readers), so that request inputs need no delay cells on shared
+nets, and then takes the reset synchronizer's delay cells over from this
+script.

@@ -523,3 +523,31 @@ top. The levels check wants the bank's own sign-off run again, since its
 report is older than RTL files that it lists. ``scripts/ir_split.py --top
 build/signoff_full7/report.json`` reads 0.330% for the bank and 1.921% for
 the top, 2.250% in all against 3%, and passes.
+
+Whole sign-off run on the final database
+----------------------------------------
+
+The bank's sign-off was run again on the current files (SIGNOFF PASS, 28
+checks), and the levels and record rows were taken out of the pending list.
+``signoff run signoff/capbuf.toml --record -j 7`` then ran on the final
+database after the ECO round, at commit cf71a99, in 4 h 58 min::
+
+  OPEN  size         1 of 2 items passed, 33 s
+  PASS  design, bench, structure, equiv, coverage, placement, gatesim, mutants, rtl
+  PASS  grid, lvs, macros, crossings, parasitics, corners, drc, power, exceptions
+  OPEN  electrical   7 of 19 items passed, 4344 s
+  OPEN  slack        44 of 60 items passed, 4345 s
+  OPEN  clocks       21 of 24 items passed, 12546 s
+          fail port_skew/func/SS/clk_core: 0.081472 ns (at most 0.05555), ... 228 of 5404 port registers over
+          fail port_skew/func/TT/clk_core: 0.056269 ns (at most 0.05555), ... 1 of 5404 port registers over
+          fail port_skew/func/FF/clk_core: 0.064042 ns (at most 0.05555), ... 107 of 5404 port registers over
+  PASS  constrained, sdc, ir, routing, levels, goals, faults
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN capbuf (not signed off): 26 passed; open: size, slack, clocks, electrical;
+  not applicable: frozen, antenna, rebuilt, record
+
+Every failure stands on the pending list. Slack and electrical read as in
+the run with ``--only`` above. The port skew fell from 108.3 ps to 81.5 ps
+at SS with the round's clock balance. The drc check again covered 1,169 of
+the die's 5,842 windows, and power read 301.4 mW. The recorded figures are
+in runs/signoff.csv.

@@ -18,11 +18,11 @@ foreach corner {SS FF} {
 }
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFLQ* DFF*_L DHL*_L DLL*_L}
 
-# FIRST ROUND'S FINAL DATABASE
-read_db $build/eco_final.odb
+# FINAL DATABASE
+read_db $build/final.odb
 set block [ord::get_db_block]
 foreach corner {SS FF} {
-  read_spef -corner $corner $build/eco_final.spef
+  read_spef -corner $corner $build/final.spef
 }
 source $platform/setRC.tcl
 set_dont_use $dont_use

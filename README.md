@@ -24,36 +24,33 @@ runs/bank_a0_signoff3.rst). The top level's A0 RTL is frozen at commit
 The current top is the seventh pass (runs/top_a0_pass7.rst): the RTL of
 commit b15de0b, placed with the margin round, its tree balanced to the banks
 after global route, and routed on M2 to M7 with no router or antenna
-violation. Its routed database, ahead of any ECO round, went through a whole
-`signoff run` at commit 52e5041 (about 5 hours, SIGNOFF FAIL with 24 checks
-passed). Lock, design, structure, equiv, bench, coverage, gatesim, rtl,
-mutants, grid, crossings, lvs, power, macros, placement, parasitics,
-corners, ir (1.92% on VDD, 1.85% on VSS), drc, exceptions, constrained,
-sdc, goals and faults pass, and routing passed but for its stale pending
-row, since removed. Open are slack (setup -373 ps at SS and -107 ps at TT,
-hold -72 ps at SS to -88 ps at FF, removal -53 ps at the reset synchronizer
-in the test modes), electrical (5,267 pins over the slew limit at SS), clocks (port skew
-108 ps against 55.6 ps) and size (72,454 logic cells against 54,000), each
-with its figure in `signoff/pending`. Levels asks for the bank's sign-off
-again, since its report is older than RTL files that it lists, and record
-for a run with `--record`.
+violation. An ECO round followed (`make top-eco-global`, then `make
+top-eco`). It balances the clock regions again on the extraction, repairs
+setup by sizing only, adds 1,944 hold buffers and routes every signal net
+again from its guides.
 
-An ECO round followed on that database (`make top-eco-global`, then
-`make top-eco`). It balances the clock regions again on the extraction,
-repairs setup by sizing only, adds 1,944 hold buffers and routes every
-signal net again from its guides, since four rounds that kept the unchanged
-nets' wires stopped in the router with DRT-1231 at an untouched pin. Its
-final database reads hold -4.2 ps at SS and -18.3 ps at FF (-72 and -88 ps
-before), setup -399 ps at SS by the flow's report, and flat over both levels
--441 ps at SS, -106 ps at TT and +9 ps at FF. The lane chains out of the
-banks, the worst paths before the round, now miss by 187 ps flat; the worst
-are the south readers' request inputs, which the round's hold cells
-lengthened, and whose registers get their clock up to 212 ps before the
-port reference. Sign-off's slack check on it reads setup -399 ps at SS and
--59 ps at TT, hold -4.2 ps at SS to -18.3 ps at FF (26 endpoints), and
-removal -131 ps at the reset synchronizer in the test modes. The scan shift
-simulation and the final layout check pass on it. The whole sign-off has
-not yet been run on the final database.
+The whole `signoff run --record` on that final database, at commit cf71a99
+(about 5 hours), gives SIGNOFF OPEN: 26 checks pass and every failure is on
+the pending list. Lock, design, bench, structure, equiv, coverage, gatesim,
+rtl, mutants, placement, grid, lvs, macros, crossings, parasitics, corners,
+drc, power (301 mW), exceptions, constrained, sdc, ir, routing, levels,
+goals and faults pass. Open are slack (setup -399 ps at SS and -59 ps at
+TT, hold -4.2 ps at SS to -18.3 ps at FF, removal -131 ps at the reset
+synchronizer in the test modes), clocks (port skew 81.5 ps at SS against
+55.6 ps), electrical (5,158 pins over the slew limit at SS) and size
+(72,454 logic cells against 54,000). The worst setup paths are the south
+readers' request inputs through the round's hold cells, and the lane chains
+out of the banks miss by 187 ps in flat timing. The scan shift simulation
+and the final layout check pass on this database.
+
+A closure round on it (`make top-closure-global`, `top-closure`,
+`top-closure-final`, runs/top_a0_closure.rst) took 776 hold cells off
+failing setup paths and repaired hold again with setup judged in the
+functional mode. It read -218.8 ps at global route but -510.9 ps once
+routed, because hold repair put new delay cells ahead of a request input's
+fanout where early queue registers and late newest registers meet. It is
+opt-in and not part of the final database. The port registers' clock
+arrivals have to be brought together first.
 
 Earlier passes are recorded in runs/: the fifth pass's routed database and
 its sign-off (runs/top_a0_route3.rst, runs/top_a0_signoff.rst), whose ECO
@@ -62,7 +59,11 @@ round changed too much to route, and the sixth (runs/top_a0_pass6.rst).
 Revision B0's patch stage (runs/b0_patch_first.rst) copies the changed
 endpoints' cones into an A0 database. Sign-off's equiv proves the patch
 equal to the B0 netlist, but it adds 5,118 cells against the 400 allowed,
-because ABC restructured the logic around the change; B0 is not yet routed.
+because ABC restructured the logic around the change. A second method
+(`make b0-terms`, runs/b0_patch_second.rst) forms the B0 terms from A0 nets
+found by simulation signature. It plans 1,405 cells and still differs from
+B0 at 68 endpoints, so it was not applied. The read cluster's spare cells
+are not used yet, and B0 is not routed.
 
 After the freeze, the read cluster was reworked for the B0 timing reserve,
 with no change at any port or in any cycle, and the placement ends with a
@@ -99,14 +100,16 @@ the sign-off checks that reported on it at commit d4f02dc
 database made with the scripts of commit 8f173e2, by the flow's report, the
 project's flat timing and the whole sign-off run on it at commit 52e5041,
 and "top pass 7 ECO" its final database after the ECO round of commit
-a68e0bf, by the flow's report and the project's checks (all in
-runs/top_a0_pass7.rst), and "B0 patch" the patch stage on the seventh
-pass's routed database (runs/b0_patch_first.rst).
+a68e0bf, by the flow's report, the project's checks and the whole sign-off
+run on it at commit cf71a99 (all in runs/top_a0_pass7.rst), "B0 patch" the
+patch stage on the seventh pass's routed database (runs/b0_patch_first.rst),
+and "B0 terms" the second method on the final database
+(runs/b0_patch_second.rst).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| `clk_core` 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | bank: +10.8 ps after routing; top: +0.1 ps placed after the reserve rework and margin round; seventh pass routed -373 ps at SS and -107 ps at TT by sign-off's slack check (bank 0 through the lane chains), flat -344 ps SS; after its ECO round -399 ps at SS by the flow's report, flat -441 ps SS, -106 ps TT, +9 ps FF (the south readers' request inputs; the lane chains -187 ps flat); not met | bank sign-off; reserve rework; top pass 7; top pass 7 ECO |
-| hold at SS and FF, 8 ps uncertainty | bank: +3.8 ps SS, +0.4 ps FF; seventh pass routed -72 ps SS, -85 ps TT, -88 ps FF by sign-off's slack check (the banks' write inputs); after its ECO round -4.2 ps SS and -18.3 ps FF by the flow's report, flat +5.2 ps SS, -5.3 ps TT, -18.3 ps FF in the functional mode and -98.2 ps SS in the test modes (the core reset's removal at its synchronizer); not met | bank sign-off; top pass 7; top pass 7 ECO |
+| `clk_core` 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | bank: +10.8 ps after routing; top: +0.1 ps placed after the reserve rework and margin round; seventh pass routed -373 ps at SS and -107 ps at TT by sign-off's slack check (bank 0 through the lane chains), flat -344 ps SS; after its ECO round -399 ps at SS and -59 ps at TT by sign-off's slack check, flat -441 ps SS, -106 ps TT, +9 ps FF (the south readers' request inputs; the lane chains -187 ps flat); not met | bank sign-off; reserve rework; top pass 7; top pass 7 ECO |
+| hold at SS and FF, 8 ps uncertainty | bank: +3.8 ps SS, +0.4 ps FF; seventh pass routed -72 ps SS, -85 ps TT, -88 ps FF by sign-off's slack check (the banks' write inputs); after its ECO round -4.2 ps SS, -5.3 ps TT and -18.3 ps FF by sign-off's slack check, removal -131 ps SS in the test modes, flat +5.2 ps SS, -5.3 ps TT, -18.3 ps FF in the functional mode and -98.2 ps SS in the test modes (the core reset's removal at its synchronizer); not met | bank sign-off; top pass 7; top pass 7 ECO |
 | `clk_fabric` 300 MHz, 100 ps setup uncertainty | AHB paths met at placement | top pass 3 |
 | aggregate throughput, at least 6 beats per cycle | 7.969 | bench `workload` |
 | one reader, at least 0.99 beats per cycle | 1.000 | bench `workload` |
@@ -121,7 +124,7 @@ pass's routed database (runs/b0_patch_first.rst).
 | planned cells: 38,000 per bank, 36,000 at top (at most 1.5 times) | bank 7,382 logic cells; top 72,656 in the frozen RTL's netlist, 72,462 after the reserve rework (over 54,000) | bank sign-off; top pass 5 sign-off; reserve rework |
 | about 170,000 placed cells | 207,487: 8 x 11,750 in the routed banks and 113,487 in the seventh pass's final top (without taps and fill); 205,516 before its ECO round | bank sign-off; top pass 7 ECO; top pass 7 |
 | B0 reserve: 150 ps of setup at SS at placement on the grant loop and into the readers, A0 and B0 | A0: +160.4 ps reader to reader, +160.6 ps from the scoreboard's view, +191.9 ps from the allocator, +186.3 ps into the judgement bound; B0: +160.5, +159.9, +210.6, +190.6 ps | reserve rework (margin round) |
-| B0 patch at most 400 top cells | 5,118 added and 1,203 removed by the first patch stage (cones copied; proved equivalent by sign-off's equiv); 72,465 against 72,462 logic cells when synthesized; not met | B0 patch; reserve rework |
+| B0 patch at most 400 top cells | 5,118 added and 1,203 removed by the first patch stage (cones copied; proved equivalent by sign-off's equiv); 1,405 planned by the second method, which still differs from B0 at 68 endpoints; 72,465 against 72,462 logic cells when synthesized; not met | B0 patch; B0 terms; reserve rework |
 
 ## Mutants
 
@@ -197,6 +200,7 @@ Debian's `rumur` and a C compiler; `python3 -m pytest` runs the model tests.
 | `make cases` | regenerates the trace cases from the reference model |
 | `make bank-place`, `make bank-final` | the bank through global placement, or to the routed database |
 | `make top-place`, `make top-scan`, `make top-cts`, `make top-route`, `make top-routed`, `make top-eco-global`, `make top-eco`, `make top-final`, `make top-gds` | the top's stages, each from the previous stage's database (`top-eco-global` repairs the routed database on its extraction, `top-eco` routes every net again) |
+| `make top-closure-global`, `make top-closure`, `make top-closure-final` | the opt-in closure round on the final database (runs/top_a0_closure.rst) |
 | `make flat-timing`, `make top-clock-report`, `make check-final-top` | the top's own checks on its final database |
 | `make ir-split` | each level's IR drop from its sign-off report against its share |
 | `make grant-reserve` | the B0 reserve's four path groups on a placed top (`CHECK_DB`, default `build/top/place.odb`) |

@@ -86,10 +86,14 @@ $(eval $(call bank_stage,5_2_detail_route,detail_route,5_1_global_route))
 
 # Extracted in a session of its own, because extraction drops the router's patches
 # from the database that it reads.
-$(BANK)/5_2_detail_route.spef: $(BANK)/5_2_detail_route.odb $(BANK_FLOW)/extract.tcl
+$(BANK)/5_2_extract.stamp: $(BANK_FLOW)/extract.tcl $(BANK_COMMON) $(BANK)/5_2_detail_route.stamp
+
+$(BANK)/5_2_detail_route.spef: $(BANK)/5_2_extract.stamp $(BANK)/5_2_detail_route.odb
 	$(call bank_run,$(BANK_FLOW)/extract.tcl,$(BANK)/logs/5_2_extract.log)
 
-$(eval $(call bank_stage,5_3_vt_swap,vt_swap,5_2_detail_route,$(BANK_MODES) $(BANK)/5_2_detail_route.spef))
+# The SPEF carries its date, so the stage hashes the extraction's inputs rather than the SPEF itself.
+$(eval $(call bank_stage,5_3_vt_swap,vt_swap,5_2_detail_route,$(BANK_MODES) $(BANK)/5_2_extract.stamp))
+$(BANK)/5_3_vt_swap.odb: $(BANK)/5_2_detail_route.spef
 $(eval $(call bank_stage,5_4_fill,fill,5_3_vt_swap))
 $(eval $(call bank_stage,6_final,final,5_4_fill,$(BANK_MODES) constraints/capbuf_bank/capture.sdc))
 
@@ -121,10 +125,13 @@ $(BANK)/6_final.gds: $(BANK)/6_final.odb $(BANK)/klayout.lyt
 bank-gds: $(BANK)/6_final.gds
 
 # VIEWS FOR THE TOP
-# One corner a session, from the routed database and its extracted parasitics.
+# One corner a session, from the routed database and its extracted parasitics. Like every stage, redone when
+# the content of its inputs changes, not their dates: a new Liberty view reruns the top from its clock tree.
 BANK_VIEWS := $(BANK)/views
 
-$(BANK_VIEWS)/capbuf_bank_%.lib: $(BANK)/6_final.odb flow/bank/views.tcl constraints/capbuf_bank/func.sdc
+$(BANK)/views.stamp: $(BANK_FLOW)/views.tcl $(BANK_COMMON) constraints/capbuf_bank/func.sdc $(BANK)/6_final.stamp
+
+$(BANK_VIEWS)/capbuf_bank_%.lib: $(BANK)/views.stamp $(BANK)/6_final.odb
 	@mkdir -p $(@D)
 	BANK_VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(call bank_run,$(BANK_FLOW)/views.tcl,$(BANK)/logs/views_$*.log)
 

@@ -10,6 +10,9 @@ TOP_RTL_FILES ?= $(abspath $(shell python3 -c 'import json; print(" ".join(json.
 # The bank enters synthesis by its timing view alone: the front end would give its black box the bank's
 # local parameters, which no netlist reader accepts.
 TOP_SYNTH_FILES = $(filter-out %/capbuf_bank.sv %/capbuf_sram.sv,$(TOP_RTL_FILES))
+# The synthesis flow runs from its own folder and writes each source's path, relative to it, into the netlist's
+# src attributes. Hashed and written relative to the checkout, so that a new checkout elsewhere reruns nothing.
+TOP_SRC_PREFIX := $(shell python3 -c 'import os, sys; print(os.path.relpath(sys.argv[1], sys.argv[2]))' $(TOP_ROOT) $(FLOW_HOME))/
 
 # The bank's own routed views once they exist; until then the top's abstract of the bank's placed database.
 TOP_BANK_DB ?= build/bank/3_3_resize.odb
@@ -34,7 +37,7 @@ $(TOP_BUILD)/stamps/$(1).sha: $(filter-out build/bank/%,$(2)) FORCE
 endef
 
 $(eval $(call top_stamp,views,$(TOP_BANK_DB) flow/top/bank_views.tcl constraints/capbuf_bank/func.sdc))
-$(eval $(call top_stamp,synth,$(TOP_SYNTH_FILES) $(TOP_BANK_LIB) flow/top/config.mk))
+$(eval $(call top_stamp,synth,$(patsubst $(TOP_ROOT)/%,%,$(TOP_SYNTH_FILES)) $(TOP_BANK_LIB) flow/top/config.mk))
 $(eval $(call top_stamp,floorplan,$(TOP_BUILD)/synth.v $(TOP_BANK_LEF) $(TOP_BANK_LIB) flow/top/libraries.tcl flow/top/floorplan.tcl))
 $(eval $(call top_stamp,pdn,$(TOP_BUILD)/floorplan.odb flow/top/pdn.tcl))
 $(eval $(call top_stamp,place,$(TOP_BUILD)/pdn.odb $(TOP_BANK_LIB) flow/top/libraries.tcl flow/top/place.tcl $(TOP_SDC)))
@@ -53,7 +56,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/stamps/synth.sha
 	env -u MAKEFLAGS -u MAKELEVEL $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk WORK_HOME=$(TOP_ORFS) \
 		TOP_ROOT=$(TOP_ROOT) TOP_RTL_FILES="$(TOP_SYNTH_FILES)" TOP_BANK_LIB=$(TOP_BANK_LIB) DONT_USE_CELLS="$(TOP_DONT_USE)" NUM_CORES=$(TOP_THREADS) \
 		$(TOP_ORFS_RESULTS)/1_2_yosys.v
-	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@
+	sed 's#$(TOP_SRC_PREFIX)##g' $(TOP_ORFS_RESULTS)/1_2_yosys.v > $@
 	cp $(TOP_ORFS)/reports/asap7/capbuf/base/synth_stat.txt $(TOP_BUILD)/synth_stat.txt
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/stamps/floorplan.sha

@@ -52,6 +52,17 @@ fanout where early queue registers and late newest registers meet. It is
 opt-in and not part of the final database. The port registers' clock
 arrivals have to be brought together first.
 
+A clock plan for the port registers (`make top-clock-plan`,
+runs/top_a0_clock_plan.rst) adds delay stages in front of 73 early leaves
+and takes 29 lane and free-flop delays away. Timed as SDF on the final
+extraction it brings the port registers within -26.2 to +54.3 ps of the mean
+at SS and TT, but two registers at FF stay on the window's edge and setup
+does not improve (-409 ps at SS). With every hold buffer at zero delay setup
+reads -215 ps (the lane chains) while the inputs then miss hold by up to
+232 ps, because the input delay counts from the reference register's late
+clock and the 5% derates over a 1.45 ns insertion open about 145 ps. The
+plan is not yet applied to a database.
+
 Earlier passes are recorded in runs/: the fifth pass's routed database and
 its sign-off (runs/top_a0_route3.rst, runs/top_a0_signoff.rst), whose ECO
 round changed too much to route, and the sixth (runs/top_a0_pass6.rst).
@@ -201,6 +212,7 @@ Debian's `rumur` and a C compiler; `python3 -m pytest` runs the model tests.
 | `make bank-place`, `make bank-final` | the bank through global placement, or to the routed database |
 | `make top-place`, `make top-scan`, `make top-cts`, `make top-route`, `make top-routed`, `make top-eco-global`, `make top-eco`, `make top-final`, `make top-gds` | the top's stages, each from the previous stage's database (`top-eco-global` repairs the routed database on its extraction, `top-eco` routes every net again) |
 | `make top-closure-global`, `make top-closure`, `make top-closure-final` | the opt-in closure round on the final database (runs/top_a0_closure.rst) |
+| `make top-clock-plan` | the port registers' clock plan, timed as SDF on the final extraction; changes no database (runs/top_a0_clock_plan.rst) |
 | `make flat-timing`, `make top-clock-report`, `make check-final-top` | the top's own checks on its final database |
 | `make ir-split` | each level's IR drop from its sign-off report against its share |
 | `make grant-reserve` | the B0 reserve's four path groups on a placed top (`CHECK_DB`, default `build/top/place.odb`) |

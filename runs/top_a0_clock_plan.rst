@@ -96,7 +96,11 @@ The worst request path shows why::
 
 The input delay counts from the register nearest the mean, at its late arrival, and the capture register
 is timed at its early arrival. The 5% derates over a clock insertion of about 1.45 ns open about 145 ps
-between them. No reconvergence credit is given for the shared trunk, which reaches 0.71 ns. One
+between them. No reconvergence credit is given for the shared trunk, which reaches 0.71 ns. In the same
+session (final extraction, SS, no SDF) the timer credits 80.1 ps of reconvergence pessimism on the lane
+chains' register-to-register paths and 0.0 ps on every input path timed from the reference register, so
+the port budgets carry the derates on the whole of both clock paths. We take that as the sign-off's
+method and design to it. One
 repeater on the pin's wire into the cluster takes 240.7 ps. Balancing the leaves cannot recover either
 term. What can is a shorter insertion delay at the top, shorter wires from the request pins into the
 cluster (a higher layer or more repeaters), and hold delay placed once per input ahead of its fanout

@@ -106,6 +106,47 @@ term. What can is a shorter insertion delay at the top, shorter wires from the r
 cluster (a higher layer or more repeaters), and hold delay placed once per input ahead of its fanout
 rather than per branch.
 
+Delay at the input pins
+-----------------------
+
+The hold-free sessions also time each input alone (``clock_plan_hold_free_SS_inputs.tsv`` and the FF
+one), to judge one delay placed at the pin ahead of all its fanout. A stage at the pin is 29.7 ps at SS and
+15.6 ps at FF, so the FF hold need counts 1.9 times at SS. Of 966 timed inputs, 918 have room for such a
+delay (setup slack at SS at least the hold need). The 48 that have none fall in two kinds:
+
+.. list-table:: Inputs with no room for a delay at the pin (plan, hold buffers at zero, ps)
+   :header-rows: 1
+
+   * - inputs
+     - count
+     - setup at SS
+     - hold at SS
+     - hold at FF
+   * - slot, id, offset and valid inputs of readers 0 to 3
+     - 21
+     - -174.9 to -12.8
+     - met
+     - met
+   * - ``rdlane0``, ``rdlane2`` and ``rdlane3_credit``
+     - 3
+     - -171.3 to -55.5
+     - met
+     - met
+   * - ``rdreq4`` to ``rdreq7_slot``
+     - 16
+     - +34.3 to +82.3
+     - -163.3 to -104.9
+     - -102.6 to -76.4
+   * - both streams' valid, ``rdlane5`` to ``rdlane7_credit``, ``rdreq4`` to ``rdreq6_valid``
+     - 8
+     - -19.3 to +75.7
+     - -73.9 to -16.0
+     - -63.9 to +39.4
+
+The north readers' request inputs miss setup with no hold delay at all, so their wires into the cluster
+must get shorter. The south readers' slot inputs need about 150 ps of hold delay at SS against 34 to 82 ps
+of setup slack, so their capture registers' clocks or the reference must move.
+
 Not run
 -------
 

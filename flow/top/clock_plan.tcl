@@ -159,3 +159,23 @@ if {$path_count > 0} {
     close $handle
   }
 }
+
+# INPUT WINDOWS
+# With TOP_CLOCK_PATHS set, each input's worst setup and hold slack, to judge delay placed once at the pin.
+if {$path_count > 0} {
+  set handle [open $report_dir/${tag}_inputs.tsv w]
+  puts $handle "input\tsetup_ps\thold_ps"
+  foreach port [all_inputs -no_clocks] {
+    set slacks {}
+    foreach side {max min} {
+      set worst ""
+      foreach path [find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        if {abs($slack) < 1e20 && ($worst eq "" || $slack < $worst)} { set worst $slack }
+      }
+      lappend slacks [expr {$worst eq "" ? "-" : [format %.1f $worst]}]
+    }
+    puts $handle "[get_full_name $port]\t[join $slacks \t]"
+  }
+  close $handle
+}

@@ -211,8 +211,9 @@ top-gds: $(TOP_BUILD)/final.gds
 # CLOCK PLAN FOR THE PORT REGISTERS
 # Measures the leaves above the port registers on the final database at each corner, plans delay stages
 # for early leaves and takes a lane or free-flop delay away from late ones (flow/top/clock_plan.py), and
-# times the plan as SDF on the same extraction, once as planned and once with every hold buffer at zero
-# delay. It changes no database; the figures are in runs/top_a0_clock_plan.rst.
+# times the plan as SDF on the same extraction: as planned, with every hold buffer at zero delay, and with
+# the hold buffers in the inputs' fanout replaced by whole stages at each input's first cell. It changes no
+# database; the figures are in runs/top_a0_clock_plan.rst.
 TOP_PLAN_DIR := $(TOP_BUILD)/clock_plan
 TOP_PLAN_RUN = TOP_CLOCK_MODE=func TOP_CLOCK_DIR=$(TOP_PLAN_DIR) openroad -no_init -no_splash -threads 2 -exit flow/top/clock_plan.tcl
 
@@ -229,4 +230,9 @@ top-clock-plan: $(TOP_BUILD)/final.odb
 	for corner in SS FF; do TOP_CLOCK_CORNER=$$corner TOP_CLOCK_PATHS=20 TOP_CLOCK_SDF=$(TOP_PLAN_DIR)/clock_plan_hold_free_$$corner.sdf \
 	  $(TOP_PLAN_RUN) > $(TOP_PLAN_DIR)/hold_free_$$corner.log 2>&1 & done; \
 	  failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; exit $$failed
-	@grep -h -A7 "port registers" $(TOP_PLAN_DIR)/measure_*.log $(TOP_PLAN_DIR)/after_*.log $(TOP_PLAN_DIR)/hold_free_*.log | grep -v STA-1212
+	python3 flow/top/clock_plan.py --dir $(TOP_PLAN_DIR) --inputs | tee $(TOP_PLAN_DIR)/plan_inputs.log
+	for corner in SS TT FF; do TOP_CLOCK_CORNER=$$corner TOP_CLOCK_SDF=$(TOP_PLAN_DIR)/clock_plan_inputs_$$corner.sdf \
+	  $(TOP_PLAN_RUN) > $(TOP_PLAN_DIR)/inputs_$$corner.log 2>&1 & done; \
+	  failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; exit $$failed
+	@grep -h -A7 "port registers" $(TOP_PLAN_DIR)/measure_*.log $(TOP_PLAN_DIR)/after_*.log $(TOP_PLAN_DIR)/hold_free_*.log \
+	  $(TOP_PLAN_DIR)/inputs_*.log | grep -v STA-1212

@@ -143,6 +143,33 @@ delay (setup slack at SS at least the hold need). The 48 that have none fall in 
      - -73.9 to -16.0
      - -63.9 to +39.4
 
+A third timing replaces the 4,453 hold buffers that lie in the inputs' fanout (up to the first register)
+by whole stages at each input's first cell, as many as hold at SS and FF needs plus 5 ps and never more
+than the input's setup slack at SS (``make top-clock-plan``, ``plan_inputs.log``)::
+
+  input delays: 649 inputs get 4335 stages, 25 of them less than hold needs; 4453 hold buffers in the inputs' fanout at zero
+
+.. list-table:: Plan with delays at the input pins
+   :header-rows: 1
+
+   * - corner
+     - setup WNS / TNS
+     - hold WNS / TNS
+   * - SS
+     - -215.3 ps / -169.8 ns (2,726)
+     - -106.8 ps / -5.9 ns (396, ``rdreq4_slot``)
+   * - TT
+     - -27.6 ps / -0.2 ns (21)
+     - -83.2 ps / -7.4 ns (416)
+   * - FF
+     - +53.4 ps
+     - -73.0 ps / -12.0 ns (690, ``rdreq5_slot``)
+
+Every hold miss left is on an input without room (the south readers' slot inputs, both streams' valid,
+the credits of lanes 5 and 6), and the worst setup paths are the lane chains out of the banks and the
+north readers' request inputs, as without any hold buffer. The stages are counted as BUFx8 delays; a
+real round would use fewer, slower delay cells.
+
 The north readers' request inputs miss setup with no hold delay at all, so their wires into the cluster
 must get shorter. The south readers' slot inputs need about 150 ps of hold delay at SS against 34 to 82 ps
 of setup slack, so their capture registers' clocks or the reference must move.

@@ -2,6 +2,7 @@
 and FF, and writes the plan with its SDF at each corner."""
 import argparse
 import csv
+import math
 import sys
 
 CORNERS = ("SS", "TT", "FF")
@@ -32,10 +33,73 @@ def worst(rows, stages, leaf, choice, means):
     return result
 
 
+def read_table(path):
+    with open(path) as handle:
+        return list(csv.DictReader(handle, delimiter="\t"))
+
+
+def write_input_delays(folder, rows, stages, choices):
+    """Hold buffers in the inputs' fanout at zero delay and whole stages at each input's first cell instead,
+    enough for hold at SS and FF and never more than the setup slack at SS allows."""
+    slacks = {corner: {row["input"]: row for row in read_table(f"{folder}/clock_plan_hold_free_{corner}_inputs.tsv")}
+              for corner in ("SS", "FF")}
+    ratio = stages["FF"] / stages["SS"]
+    delays, short = {}, []
+    for port, row in slacks["SS"].items():
+        figures = (row["setup_ps"], row["hold_ps"], slacks["FF"][port]["hold_ps"])
+        if "-" in figures:
+            continue
+        setup, hold, hold_fast = map(float, figures)
+        need = max(0.0, -hold, -hold_fast / ratio) + 5.0 if min(hold, hold_fast) < 0 else 0.0
+        count = math.ceil(need / stages["SS"]) if need > 0 else 0
+        while count > 0 and count * stages["SS"] > max(setup, 0.0):
+            count -= 1
+        if need > 0 and count * stages["SS"] < need:
+            short.append(port)
+        delays[port] = count
+
+    hold_cells = {row[0]: row[1] for row in (line.split("\t") for line in
+                  open(f"{folder}/input_hold_cells.tsv").read().splitlines())}
+    for corner in CORNERS:
+        first = read_table(f"{folder}/input_cells_{corner}.tsv")
+        with open(f"{folder}/clock_plan_inputs_{corner}.sdf", "w") as sdf:
+            sdf.write('(DELAYFILE (SDFVERSION "3.0") (DESIGN "capbuf") (TIMESCALE 1ps)\n')
+            annotated = set()
+            for cell in first:
+                count = delays.get(cell["input"], 0)
+                if not count:
+                    continue
+                if cell["early_ps"] == "-":
+                    sys.exit(f"clock plan: {cell['input']} first drives {cell['master']}, which takes no delay here")
+                base = (0.0, 0.0) if cell["instance"] in hold_cells else (float(cell["early_ps"]), float(cell["late_ps"]))
+                added = count * stages[corner]
+                triple = f"({base[0] + added:.2f}::{base[1] + added:.2f})"
+                sdf.write(f'(CELL (CELLTYPE "{cell["master"]}") (INSTANCE {cell["instance"]}) '
+                          f'(DELAY (ABSOLUTE (IOPATH {cell["pin"]} Y {triple} {triple}))))\n')
+                annotated.add(cell["instance"])
+            for name, master in hold_cells.items():
+                if name not in annotated:
+                    sdf.write(f'(CELL (CELLTYPE "{master}") (INSTANCE {name}) (DELAY (ABSOLUTE (IOPATH A Y (0.00::0.00) (0.00::0.00)))))\n')
+            for leaf, choice in choices.items():
+                row = rows[corner][leaf]
+                if choice > 0:
+                    added = choice * stages[corner]
+                    triple = f"({float(row['leaf_early_ps']) + added:.2f}::{float(row['leaf_late_ps']) + added:.2f})"
+                    sdf.write(f'(CELL (CELLTYPE "{row["master"]}") (INSTANCE {leaf}) (DELAY (ABSOLUTE (IOPATH A Y {triple} {triple}))))\n')
+                elif choice == -1:
+                    sdf.write(f'(CELL (CELLTYPE "{row["bypass_master"]}") (INSTANCE {row["bypass"]}) '
+                              f'(DELAY (ABSOLUTE (IOPATH A Y (0.00::0.00) (0.00::0.00)))))\n')
+            sdf.write(")\n")
+    print(f"input delays: {sum(1 for count in delays.values() if count)} inputs get {sum(delays.values())} stages, "
+          f"{len(short)} of them less than hold needs; {len(hold_cells)} hold buffers in the inputs' fanout at zero")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True)
     parser.add_argument("--tolerance", type=float, default=25.0)
+    parser.add_argument("--inputs", action="store_true",
+                        help="also plan delays at the input pins from the hold-free sessions' input tables")
     arguments = parser.parse_args()
 
     stages, totals, rows = {}, {}, {}
@@ -98,6 +162,9 @@ def main():
                     triple = f"({early:.2f}::{late:.2f})"
                     sdf.write(f"(CELL (CELLTYPE \"{master}\") (INSTANCE {instance}) (DELAY (ABSOLUTE (IOPATH A Y {triple} {triple}))))\n")
                 sdf.write(")\n")
+
+    if arguments.inputs:
+        write_input_delays(arguments.dir, rows, stages, choices)
 
     moved = sum(1 for choice in choices.values() if choice)
     print(f"clock plan: {moved} of {len(leaves)} leaves changed, "

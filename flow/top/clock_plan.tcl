@@ -80,6 +80,12 @@ proc nominal_delays {inst} {
   set name [$inst getName]
   set pin_in [get_pins $name/A]
   set pin_out [get_pins $name/Y]
+  foreach pin [list $pin_in $pin_out] {
+    foreach property {arrival_max_rise arrival_min_rise} {
+      set time [get_property $pin $property]
+      if {![string is double -strict $time] || abs($time) > 1e20} { return "-\t-" }
+    }
+  }
   set late [expr {([get_property $pin_out arrival_max_rise] - [get_property $pin_in arrival_max_rise]) / 1.05}]
   set early [expr {([get_property $pin_out arrival_min_rise] - [get_property $pin_in arrival_min_rise]) / 0.95}]
   format "%.2f\t%.2f" $early $late
@@ -119,6 +125,44 @@ if {$sdf eq ""} {
     if {[string match hold* [$inst getName]] && [string match HB* [[$inst getMaster] getName]]} {
       puts $handle "[$inst getName]\t[[$inst getMaster] getName]"
     }
+  }
+  close $handle
+
+  # Hold buffers in the inputs' fanout up to the first register, and the single-input cell that each input
+  # drives first, where a delay at the pin would go.
+  set cone {}
+  set first_cells [open $report_dir/input_cells_$corner.tsv w]
+  puts $first_cells "input\tinstance\tpin\tmaster\tearly_ps\tlate_ps"
+  foreach port [all_inputs -no_clocks] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
+    set pending [list [$bterm getNet]]
+    set first 1
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {$first} {
+          if {[regexp {^(BUF|HB|INV)} $master]} {
+            puts $first_cells "[get_full_name $port]\t[$inst getName]\t[[$iterm getMTerm] getName]\t$master\t[nominal_delays $inst]"
+          } else {
+            puts $first_cells "[get_full_name $port]\t[$inst getName]\t[[$iterm getMTerm] getName]\t$master\t-\t-"
+          }
+        }
+        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [dict exists $cone [$inst getName]]} continue
+        dict set cone [$inst getName] $master
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+      }
+      set first 0
+    }
+  }
+  close $first_cells
+  set handle [open $report_dir/input_hold_cells.tsv w]
+  dict for {name master} $cone {
+    if {[string match hold* $name] && [string match HB* $master]} { puts $handle "$name\t$master" }
   }
   close $handle
   puts "leaves written to $leaves_file (stage [format %.1f $stage] ps at $corner)"

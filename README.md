@@ -60,8 +60,11 @@ at SS and TT, but two registers at FF stay on the window's edge and setup
 does not improve (-409 ps at SS). With every hold buffer at zero delay setup
 reads -215 ps (the lane chains) while the inputs then miss hold by up to
 232 ps, because the input delay counts from the reference register's late
-clock and the 5% derates over a 1.45 ns insertion open about 145 ps. The
-plan is not yet applied to a database.
+clock and the 5% derates over a 1.45 ns insertion open about 145 ps. With
+the hold buffers in the inputs' fanout replaced by delay at each input pin,
+the plan reads -215 ps setup at SS and -28 ps at TT, with hold short by up
+to 107 ps on the south readers' slot inputs. The plan is not yet applied to
+a database.
 
 Earlier passes are recorded in runs/: the fifth pass's routed database and
 its sign-off (runs/top_a0_route3.rst, runs/top_a0_signoff.rst), whose ECO

@@ -67,3 +67,5 @@ top_a0_pass7,1711304,capbuf,signoff_final_slack,-0.39885,-301.3,-0.018291,,,1772
 top_a0_pass7,cf71a99,capbuf,signoff_final,-0.39885,-301.3,-0.131342,0,0,17728,113487,"whole signoff run with --record on the final database after the ECO round: SIGNOFF OPEN, 26 passed; open size, slack, clocks (port skew 81.5 ps SS, 56.3 TT, 64.0 FF), electrical (5158 slew pins SS); routing, levels, drc (1169 of 5842 windows), ir, power 301.4 mW pass; hold figure is the reset synchronizer's removal in the test modes; 17850 s at 7 cores"
 top_a0_closure,897dad7,capbuf,closure_global,-0.2188,,-0.0430,,,,,"closure round at global route on the final database's extraction (changed nets on placement estimates): 776 hold cells on failing setup paths removed, sizing, 1154 hold buffers in the functional mode with scan_en free, 6 delay cells at the reset synchronizer (removal +25 ps SS); hold SS -0.0235"
 top_a0_closure,897dad7,capbuf,closure_final,-0.5109,-344.5,-0.0143,0,0,17761,113871,"every signal net routed again, 8 threads beside a sign-off run, DR 2 h 7 min, 9 iterations, 39.4 GB; flow's report: hold -0.0025 SS; worst setup rdreq6_slot[3] through new hold cells ahead of its fanout; 5259 slew violations; worse than the ECO round, so the stage stays opt-in; sign-off not run on it"
+top_a0_clock_plan,5082a21,capbuf,clock_plan_sdf,-0.4093,-314.1,-0.0380,,,,,"make top-clock-plan on the final database's extraction, functional mode, plan timed as SDF (no database changed): port registers -26.2 to +54.3 ps from the mean at SS (was -81.5 to +70.6), 2 beyond 55.6 ps at FF; hold FF -0.0273"
+top_a0_clock_plan,5082a21,capbuf,clock_plan_inputs_sdf,-0.2153,-169.8,-0.1068,,,,,"same, with the 4453 hold buffers in the inputs' fanout at zero and 4335 delay stages at 649 input pins: setup TT -0.0276; hold FF -0.0730; hold misses only on inputs without room (south readers' slot inputs)"

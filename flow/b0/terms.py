@@ -23,12 +23,25 @@ DONT_USE = ["*x1p*_ASAP7*", "*xp*_ASAP7*", "*f_ASAP7*", "ICG*", "SDF*", "DFF*", 
 # name and its own function. A register of the reference takes the same vector as the database register
 # of one of its names, inverted where the database cell gives QN.
 
+# Of several registers with one data input, a dropped one takes the value of a copy of its own bus where
+# there is one. The four beat_valid copies of an ingress share their data input with data_enable, and
+# synthesis kept copy 0, so binding copy 1 to data_enable gave the slots of one group a register that
+# neither netlist reads there.
+def kin(register, candidates):
+    stem = re.sub(r"\[\d+\]$", "", register)
+    for candidate in candidates:
+        if re.sub(r"\[\d+\]$", "", candidate) == stem:
+            return candidate
+    return candidates[0]
+
+
 class Reference:
     def __init__(self, path, cells):
         self.cells = cells
         self.gates = {}         # net -> (inputs, cubes, output polarity)
         self.kit = {}           # net -> (cell, pin, {pin: net})
         self.flops = {}         # Q net -> D net
+        self.clocks = {}        # Q net -> clock net
         self.leaves = set()
         self.inputs = []
         with open(path) as handle:
@@ -57,12 +70,14 @@ class Reference:
                 self.gates[nets[-1]] = (nets[:-1], cubes, polarity)
             elif fields[0] == ".latch":
                 self.flops[fields[2]] = fields[1]
+                self.clocks[fields[2]] = fields[4] if len(fields) > 4 else None
             elif fields[0] == ".subckt":
                 master = fields[1]
                 pins = dict(item.split("=", 1) for item in fields[2:])
                 cell = cells.get(master)
                 if master.startswith("$_") and "DFF" in master:
                     self.flops[pins["Q"]] = pins.get("D")
+                    self.clocks[pins["Q"]] = pins.get("C")
                 elif cell is not None and not cell.sequential and cell.evaluate:
                     for pin in cell.evaluate:
                         self.kit[pins[pin]] = (master, pin, pins)
@@ -106,7 +121,7 @@ class Reference:
             pin, inverted = registers[match]
             value = vectors.of(("state", match, pin))
             self.value[q] = value ^ cones.FULL if inverted else value
-            by_data.setdefault(self.source(self.flops[q]), q)
+            by_data.setdefault(self.source(self.flops[q]), []).append(q)
 
         # Synthesis merges registers of one data input and drops those of a constant one, so such a register
         # takes the value of the one that stayed.
@@ -116,7 +131,7 @@ class Reference:
             if data in ("$false", "$true"):
                 self.value[q] = self.value[data]
             elif data in by_data:
-                self.value[q] = self.value[by_data[data]]
+                self.value[q] = self.value[kin(q, by_data[data])]
             else:
                 missing.append(q)
                 self.value[q] = vectors.of(("reference", q))
@@ -131,14 +146,14 @@ class Reference:
         data_value = {}
         for q in self.flops:
             if q not in missing:
-                data_value.setdefault(self.of(self.flops[q]), q)
+                data_value.setdefault(self.of(self.flops[q]), []).append(q)
         settled = {}
         for q in missing:
             data = self.of(self.flops[q])
             if data in (0, cones.FULL):
                 settled[q] = data
             elif data in data_value:
-                settled[q] = leaves[data_value[data]]
+                settled[q] = leaves[kin(q, data_value[data])]
         self.value = leaves
         self.value.update(settled)
         missing = [q for q in missing if q not in settled]
@@ -220,6 +235,39 @@ class Mixed:
 
     def of(self, name):
         return self.plain.of(name) | (self.biased.of(name) << self.shift)
+
+
+# COPIES
+# Registers of one clock and one data input are copies, and the two syntheses read different copies in
+# places (the newest entry's row offset and the upper bits of its offset, say). Every copy therefore takes
+# the value of the first copy in name order, in the reference and in each netlist, as after the first edge.
+
+def bind_copies(reference, registers, vectors, netlists):
+    reference.bind(registers, vectors)
+    groups = {}
+    for q in sorted(reference.flops):
+        data = reference.of(reference.flops[q])
+        if not cones.weak(data):
+            groups.setdefault((data, reference.source(reference.clocks.get(q) or "")), []).append(q)
+    reference.bind(registers, vectors)
+    value_of_copy = {}
+    for group in groups.values():
+        for q in group[1:]:
+            value_of_copy[q] = reference.value[group[0]]
+    reference.value.update(value_of_copy)
+    flop_of = {name: q for q in reference.flops for name in reference.names_of(q)}
+    seeded = 0
+    for graph, simulation in netlists:
+        for instance, master in graph.masters.items():
+            cell = graph.cells.get(master)
+            q = flop_of.get(register_name(instance))
+            if cell is None or not cell.sequential or q not in value_of_copy or instance.startswith("spare_"):
+                continue
+            for pin in graph.outputs[instance]:
+                value = value_of_copy[q]
+                simulation.value[graph.pins[instance][pin]] = value ^ cones.FULL if pin.endswith("N") else value
+            seeded += 1
+    return seeded
 
 
 # TERMS OF THE CHANGE
@@ -403,6 +451,7 @@ def main():
     print(f"reference registers: {len(reference.flops)}; {unmatched} without a database register of their name, "
           f"{missing} of them with no merged or constant counterpart")
     values = Simulation(base, "base", vectors)
+    print(f"registers bound as copies: {bind_copies(reference, registers, vectors, [(base, values)])}")
     spares = {name for name in base.masters if name.startswith("spare_")}
     clocks = cones.clock_cells(base, ["clk_core", "clk_fabric"])
     by_value = {}
@@ -761,6 +810,8 @@ def main():
     check_vectors = Mixed(check_seeds)
     patched_values = Simulation(patched, "base", check_vectors)
     b0_values = Simulation(b0, "b0", check_vectors)
+    reference.value = {}
+    bind_copies(reference, registers, check_vectors, [(patched, patched_values), (b0, b0_values)])
     patched_ends = endpoints(patched)
     b0_ends = endpoints(b0)
     shared = [end for end in b0_ends if end in patched_ends]
@@ -787,6 +838,9 @@ def main():
         groups[key] = groups.get(key, 0) + 1
     for key in sorted(groups):
         print(f"  differs: {groups[key]:4d}  {key}")
+    with open(f"{arguments.work}/differs.txt", "w") as handle:
+        for end in sorted(wrong):
+            handle.write(label(end) + "\n")
     if wrong and not arguments.leave_out:
         raise SystemExit("the patched netlist does not simulate as B0")
     return 0

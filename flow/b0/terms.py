@@ -7,6 +7,7 @@ import subprocess
 import sys
 
 import cones
+import pairs
 
 sys.setrecursionlimit(100000)
 from cones import Simulation, Vectors, endpoints, graph_of_dump, graph_of_verilog, label, register_name
@@ -295,20 +296,37 @@ def zero(*names):
     return both(*[invert(signal(name)) for name in names])
 
 
-def terms(banks):
+def completion(slot):
+    """complete_after of the B0 scoreboard: complete after the edge at which the count gate opens."""
+    unit = f"u_read_cluster.u_scoreboard.g_slot[{slot}]."
+    state_low = signal(f"{unit}state_q[0]")
+    state_high = signal(f"{unit}state_q[1]")
+    capturing = both(state_high, invert(state_low))
+    return both(invert(signal(f"u_read_cluster.u_scoreboard.clear[{slot}]")),
+                either(both(state_low, either(state_high, zero(*[f"{unit}last_offset_q[{i}]" for i in range(11)]))),
+                       both(capturing, signal(f"{unit}beat_valid_own"),
+                            signal(f"u_read_cluster.u_scoreboard.reach_length[{slot}]"))))
+
+
+def terms(banks, parts=None):
+    """Every term, or of the sequencers only the (reader, part) pairs given."""
     result = []
+
+    def wanted(reader, part):
+        return parts is None or (reader, part) in parts
 
     # SEQUENCERS
     for reader in range(8):
         unit = f"u_read_cluster.g_reader[{reader}].u_sequencer."
-        for entry in range(4):
+        for entry in range(4 if wanted(reader, "servable") else 0):
             result.append((f"{unit}servable[{entry}]",
                            either(signal(f"{unit}servable[{entry}]"),
                                   both(signal(f"{unit}entry_valid[{entry}]"),
                                        invert(signal(f"{unit}newest_pass[{entry}]")),
                                        signal(f"{unit}g_decode[{entry}].beyond_q")))))
-        result.append((f"{unit}newest_servable",
-                       either(signal(f"{unit}newest_servable"), signal(f"{unit}newest_beyond"))))
+        if wanted(reader, "newest"):
+            result.append((f"{unit}newest_servable",
+                           either(signal(f"{unit}newest_servable"), signal(f"{unit}newest_beyond"))))
         # Synthesis folds each grantable term into the logic that reads it, so where the term has no net of its
         # own the nearest reader that has one is redriven: the kept ask wire, else the per-stream ask, else the
         # request registers' inputs.
@@ -327,7 +345,8 @@ def terms(banks):
                                   invert(signal(f"{unit}written_target[{2 * bank + stream}]")),
                                   committed, on_stream, signal(f"{unit}window_bank[{bank}]"))))
                      for bank in range(banks)]
-            result.append(if_window + [[(f"{unit}window_stream_ask[{stream}]",
+            if wanted(reader, "window"):
+                result.append(if_window + [[(f"{unit}window_stream_ask[{stream}]",
                                          both(signal(f"{unit}in_service"), window_check, on_stream))], holds])
         grantable = ("xor", signal(f"{unit}window_complete"), signal(f"{unit}beyond_next"))
         advance = both(invert(signal(f"{unit}last_now")), invert(signal(f"{unit}lost_next")), grantable)
@@ -339,19 +358,13 @@ def terms(banks):
                          both(invert(signal(f"{unit}rst")), invert(signal(f"{unit}written_target[{2 * bank + stream}]")),
                               stream_ask, signal(f"{unit}advance_bank[{bank}]")))
                         for bank in range(banks)]
-            result.append(if_grantable + [[(f"{unit}advance_stream[{stream}]", stream_ask)], requests])
+            if wanted(reader, "advance"):
+                result.append(if_grantable + [[(f"{unit}advance_stream[{stream}]", stream_ask)], requests])
 
     # SCOREBOARD BOUNDS
     for slot in range(16):
         unit = f"u_read_cluster.u_scoreboard.g_slot[{slot}]."
-        state_low = signal(f"{unit}state_q[0]")
-        state_high = signal(f"{unit}state_q[1]")
-        capturing = both(state_high, invert(state_low))
-        complete_after = both(invert(signal(f"u_read_cluster.u_scoreboard.clear[{slot}]")),
-                              either(both(state_low, either(state_high, zero(*[f"{unit}last_offset_q[{i}]"
-                                                                               for i in range(11)]))),
-                                     both(capturing, signal(f"{unit}beat_valid_own"),
-                                          signal(f"u_read_cluster.u_scoreboard.reach_length[{slot}]"))))
+        complete_after = completion(slot)
         for bit in range(8):
             result.append((f"{unit}bound_row_next[{bit}]",
                            either(signal(f"{unit}bound_row_next[{bit}]"),
@@ -429,6 +442,10 @@ def main():
     parser.add_argument("--edits", required=True)
     parser.add_argument("--work", required=True, help="folder for the mapping and the reports")
     parser.add_argument("--leave-out", default="", help="a term left out, by the start of its signal name")
+    parser.add_argument("--pairs", action="store_true",
+                        help="write the sequencers' change as substitutions of their complete and beyond pairs")
+    parser.add_argument("--redrive", nargs="*", default=[],
+                        help="with pairs, sequencer parts kept as redriven terms, as READER:PART (window, advance)")
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
 
@@ -529,7 +546,22 @@ def main():
 
     selected = []
     chosen = {}
-    for term in terms(8):
+    # With pairs, a window whose beyond flag has no exact net keeps the redriven terms of the second method.
+    parts = None
+    if arguments.pairs:
+        parts = set()
+        for reader in range(8):
+            unit = f"u_read_cluster.g_reader[{reader}].u_sequencer."
+            for part, name in (("window", "beyond_now"), ("advance", "beyond_next")):
+                value = reference.of(unit + name)
+                if not trusted(value) or not any(base.loads.get(net) for net in
+                                                 by_value.get(value, []) + by_value.get(value ^ cones.FULL, [])):
+                    parts.add((reader, part))
+        for item in arguments.redrive:
+            reader, part = item.split(":")
+            parts.add((int(reader), part))
+        print(f"windows kept as redriven terms: {sorted(parts)}")
+    for term in terms(8, parts):
         options = term if isinstance(term, list) else [[term]]
         for option in options:
             names = [name for name, expression in option]
@@ -545,6 +577,57 @@ def main():
         kept = [term for term in selected if not term[0].startswith(arguments.leave_out)]
         print(f"left out on request: {len(selected) - len(kept)} term(s) of {arguments.leave_out}")
         selected = kept
+    # BOUND ROWS
+    # A0 masks the lower rows of a slot's bound with count_row_next[8], and B0 only once the slot is
+    # complete after the edge. With pairs, the loads of count_row_next[8] that feed nothing but the bound
+    # rows move to count_row_next[8] | !complete_after, and the eight row terms go.
+    row_moves = []
+    if arguments.pairs:
+        for slot in range(16):
+            unit = f"u_read_cluster.u_scoreboard.g_slot[{slot}]."
+            targets = set()
+            wanted_of = {}
+            for bit in range(8):
+                nets = set(structural(f"{unit}bound_row_next[{bit}]") or ())
+                targets |= nets
+                wanted = evaluate(either(signal(f"{unit}bound_row_next[{bit}]"),
+                                         both(signal(f"{unit}count_row_next[{bit}]"), invert(completion(slot)))),
+                                  reference)
+                wanted_of.update({net: wanted for net in nets})
+            source = set(structural(f"{unit}count_row_next[8]") or ())
+            if not targets or not source:
+                continue
+            cone = cones.fanin(base, targets)
+            gates = {base.logic_driver(net) for net in cone} - {None}
+            exclusive = set()
+            changed = True
+            while changed:
+                changed = False
+                for gate in gates - exclusive:
+                    outputs_of_gate = [base.pins[gate][pin] for pin in base.outputs[gate]]
+                    if all(load != "port" and (load in exclusive or (not base.combinational(load)
+                                                                     and out in targets))
+                           for out in outputs_of_gate for load, _ in base.loads.get(out, ())):
+                        exclusive.add(gate)
+                        changed = True
+            source_class = pairs.members(base, cells, {net: False for net in source})
+            found = [(gate, pin, source_class[net]) for gate in sorted(exclusive)
+                     for pin, net in base.pins[gate].items() if net in source_class and pin not in base.outputs[gate]]
+            # The move stands only if the rows it gives are those of B0 on every vector.
+            moved_value = evaluate(either(signal(f"{unit}count_row_next[8]"), invert(completion(slot))), reference)
+            override = {net: moved_value ^ cones.FULL if inverted else moved_value
+                        for net, inverted in source_class.items()}
+            region = {base.pins[gate][pin] for gate in exclusive for pin in base.outputs[gate]}
+            memo = {}
+            if found and all(values.of(net, memo, override, region, values.value) == wanted_of[net]
+                             for net in targets):
+                row_moves.append((slot, found))
+        moved_slots = {f"u_read_cluster.u_scoreboard.g_slot[{slot}].bound_row_next[{bit}]"
+                       for slot, _ in row_moves for bit in range(8)}
+        selected = [term for term in selected if term[0] not in moved_slots]
+        print(f"bound rows moved at count_row_next[8]: {len(row_moves)} slots, "
+              f"{sum(len(found) for _, found in row_moves)} pins")
+
     roots = {}
     for name, expression in selected:
         value = evaluate(signal(name), reference)
@@ -570,6 +653,74 @@ def main():
     root_nets = {net for found in roots.values() for net, _ in found}
     tainted = fanout(base, root_nets) - root_nets
     print(f"terms: {len(selected)}; root nets: {len(root_nets)}; nets downstream of them: {len(tainted)}")
+
+    # PAIRS
+    # Each reader has a pair for each of its four queued entries (the complete_q and beyond_q registers),
+    # one for the newest entry and one for the window in service, whose complete flag is read with
+    # beyond_now and with beyond_next. The newest entry has no exact beyond net, so its compare is formed
+    # anew from the bound and the entry's registers.
+    def signal_nets(name, required=True):
+        value = reference.of(name)
+        if not trusted(value):
+            raise SystemExit(f"{name} has a weak signature")
+        found = {net: False for net in by_value.get(value, ())}
+        found.update({net: True for net in by_value.get(value ^ cones.FULL, ())})
+        found = {net: inverted for net, inverted in found.items() if base.loads.get(net)}
+        if not found and required:
+            raise SystemExit(f"no database net carries {name}")
+        return found, value, name
+
+    def register_nets(name):
+        instance = instance_of.get(name)
+        if instance is None or name not in registers:
+            return signal_nets(name)
+        pin, inverted = registers[name]
+        value = values.of(base.pins[instance][pin])
+        return {base.pins[instance][pin]: inverted}, value ^ cones.FULL if inverted else value, name
+
+    row_gates = {gate for _, found in row_moves for gate, _, _ in found}
+    row_outputs = {base.pins[gate][pin] for gate in row_gates for pin in base.outputs[gate]}
+    tainted |= fanout(base, row_outputs) | row_outputs
+    pair_list = []
+    pair_moves = []
+    pair_copies = []
+    if arguments.pairs:
+        for reader in range(8):
+            unit = f"u_read_cluster.g_reader[{reader}].u_sequencer."
+            for entry in range(4):
+                complete, complete_value, _ = register_nets(f"{unit}g_decode[{entry}].complete_q")
+                beyond = register_nets(f"{unit}g_decode[{entry}].beyond_q")
+                pair_list.append(pairs.Pair(f"{unit}entry{entry}", complete, complete_value, {"entry": beyond}))
+            complete, complete_value, _ = signal_nets(f"{unit}newest_complete")
+            pair_list.append(pairs.Pair(f"{unit}newest", complete, complete_value,
+                                        {"newest": ({}, reference.of(f"{unit}newest_beyond"), f"{unit}newest_beyond")}))
+            complete, complete_value, _ = signal_nets(f"{unit}window_complete")
+            contexts = {context: signal_nets(f"{unit}beyond_{context}")
+                        for part, context in (("window", "now"), ("advance", "next")) if (reader, part) not in parts}
+            pair_list.append(pairs.Pair(f"{unit}window", complete, complete_value, contexts,
+                                        dropped=len(contexts) < 2))
+        unsolved_all = []
+        for pair in pair_list:
+            moves_of_pair, copies, unsolved = pairs.plan(pair, base, cells, values)
+            pair_moves += [(pair,) + move for move in moves_of_pair]
+            pair_copies += [(pair,) + copy for copy in copies]
+            unsolved_all += [(pair.label, instance) for instance in unsolved]
+        for label_of_pair, instance in unsolved_all:
+            print(f"  pair {label_of_pair}: no substitution for {instance} ({base.masters[instance]})")
+        if unsolved_all:
+            raise SystemExit(f"{len(unsolved_all)} gates of the pairs have no substitution")
+        moved_gates = {instance for _, instance, *rest in pair_moves} | {instance for _, instance, *rest in pair_copies}
+        pair_outputs = {base.pins[instance][pin] for instance in moved_gates for pin in base.outputs[instance]
+                        if base.combinational(instance)}
+        tainted |= fanout(base, pair_outputs) | pair_outputs
+        with open(f"{arguments.work}/pairs.txt", "w") as handle:
+            for pair, instance, pin, kind, context, inverted in pair_moves:
+                handle.write(f"{pair.label}\t{context}\t{instance}\t{base.masters[instance]}\t{pin}\t{kind}"
+                             f"\t{'inverted' if inverted else 'as is'}\n")
+            for pair, instance, context, loads, complete_pins in pair_copies:
+                handle.write(f"{pair.label}\t{context}\t{instance}\t{base.masters[instance]}\tcopy\t{len(loads)} loads\n")
+        print(f"pairs: {len(pair_list)}; pins moved by them: {len(pair_moves)}; gates: {len(moved_gates)}; "
+              f"gates copied for a second context: {len(pair_copies)}")
 
     # CUT
     # Every subterm that the database already carries is read from the net nearest the term's loads. A
@@ -667,11 +818,68 @@ def main():
             port = f"o{index}{'n' if inverted else 'p'}"
             outputs[(name, inverted)] = port
             assigns.append(f"  assign {port} = {'~' if inverted else ''}{body};")
+    pair_ports = {}
+
+    def pair_port(pair, instance, kind, context, inverted):
+        key = (pair.label, context, kind, inverted)
+        if key in pair_ports:
+            return pair_ports[key]
+        root, root_inverted = sorted(pair.complete.items())[0]
+        complete = ("~" if root_inverted else "") + inputs.setdefault(root, f"i{len(inputs)}")
+        nets_of_beyond = pair.beyond[context][0]
+        if nets_of_beyond:
+            root, root_inverted = sorted(nets_of_beyond.items())[0]
+            beyond = ("~" if root_inverted else "") + inputs.setdefault(root, f"i{len(inputs)}")
+        else:
+            owner = f"{pair.label}.{context}"
+            roots.setdefault(owner, [])
+            spot = layout.location[instance]
+            beyond = cut(signal(pair.beyond[context][2]), owner, spot)
+        body = {"complete": f"{complete} | {beyond}", "beyond": f"{complete} & {beyond}",
+                "exclusive": f"{complete} ^ {beyond}"}[kind]
+        port = f"q{len(pair_ports)}"
+        pair_ports[key] = port
+        assigns.append(f"  assign {port} = {'~' if inverted else ''}({body});")
+        return port
+
+    for pair, instance, pin, kind, context, inverted in pair_moves:
+        pair_port(pair, instance, kind, context, inverted)
+    for slot, found in row_moves:
+        owner = f"u_read_cluster.u_scoreboard.g_slot[{slot}].bound_rows"
+        roots.setdefault(owner, [])
+        unit = f"u_read_cluster.u_scoreboard.g_slot[{slot}]."
+        body = cut(either(signal(f"{unit}count_row_next[8]"), invert(completion(slot))), owner,
+                   layout.location[found[0][0]])
+        for inverted in sorted({inverted for _, _, inverted in found}):
+            port = f"r{slot}{'n' if inverted else 'p'}"
+            pair_ports[("rows", slot, inverted)] = port
+            assigns.append(f"  assign {port} = {'~' if inverted else ''}{body};")
+    copy_ports = []
+    for pair, instance, context, loads, complete_pins in pair_copies:
+        master = base.masters[instance]
+        parts = []
+        for pin in cells[master].inputs:
+            if pin in complete_pins:
+                parts.append(pair_port(pair, instance, "complete", context, complete_pins[pin]))
+            else:
+                parts.append(inputs.setdefault(base.pins[instance][pin], f"i{len(inputs)}"))
+        body = re.sub(r"v\[(\d+)\]", lambda match: parts[int(match.group(1))],
+                      cells[master].source[base.outputs[instance][0]]).replace("(-1)", "1'b1")
+        port = f"k{len(copy_ports)}"
+        copy_ports.append(port)
+        pair_ports[("copy", instance, context)] = port
+        assigns.append(f"  assign {port} = {body};")
     print(f"reference nets opened into gates: {len(opened)}")
 
     stem = f"{arguments.work}/terms"
+    with open(f"{arguments.work}/ports.txt", "w") as handle:
+        for (name, inverted), port in outputs.items():
+            handle.write(f"{port}\t{name}\n")
+        for key, port in pair_ports.items():
+            handle.write(f"{port}\t" + "\t".join(str(item) for item in key) + "\n")
     with open(f"{stem}.v", "w") as handle:
-        ports = [f"input {port}" for port in inputs.values()] + [f"output {port}" for port in outputs.values()]
+        ports = [f"input {port}" for port in inputs.values()] + [f"output {port}" for port in outputs.values()] \
+            + [f"output {port}" for port in pair_ports.values()]
         handle.write("module terms (\n  " + ",\n  ".join(ports) + "\n);\n" + "\n".join(assigns) + "\nendmodule\n")
 
     # MAPPING
@@ -716,6 +924,16 @@ def main():
                 continue
             for instance, pin in sorted(base.loads.get(net, ())):
                 moves.append((instance, pin, net, database_name(port)))
+    for pair, instance, pin, kind, context, inverted in pair_moves:
+        port = pair_ports[(pair.label, context, kind, inverted)]
+        moves.append((instance, pin, base.pins[instance][pin], database_name(port)))
+    for pair, instance, context, loads, complete_pins in pair_copies:
+        port = pair_ports[("copy", instance, context)]
+        for load, pin in loads:
+            moves.append((load, pin, base.pins[load][pin], database_name(port)))
+    for slot, found in row_moves:
+        for gate, pin, inverted in found:
+            moves.append((gate, pin, base.pins[gate][pin], database_name(pair_ports[("rows", slot, inverted)])))
 
     # Placement, from the loads back to the cut
     loads_of = {}
@@ -753,7 +971,7 @@ def main():
     for instance, pin in moved_pins:
         load_count[base.pins[instance][pin]] -= 1
     removed = []
-    worklist = sorted(root_nets)
+    worklist = sorted(root_nets | {old for instance, pin, old, new in moves})
     while worklist:
         net = worklist.pop()
         instance = base.logic_driver(net)
@@ -810,6 +1028,7 @@ def main():
     check_vectors = Mixed(check_seeds)
     patched_values = Simulation(patched, "base", check_vectors)
     b0_values = Simulation(b0, "b0", check_vectors)
+
     reference.value = {}
     bind_copies(reference, registers, check_vectors, [(patched, patched_values), (b0, b0_values)])
     patched_ends = endpoints(patched)

@@ -118,3 +118,19 @@ $(B0_TERMS)/edits.txt: $(B0_TERMS)/reference.blif $(B0)/base.txt $(B0)/synth.v f
 
 .PHONY: b0-terms
 b0-terms: $(B0_TERMS)/edits.txt
+
+# PAIRS
+# The third method: the sequencers' change as substitutions of each complete and beyond pair at the loads of
+# their nets, the scoreboard's bounds as redriven terms. Opt-in, because its patched netlist does not yet
+# simulate as B0 (runs/b0_patch_third.rst).
+B0_PAIRS := $(B0)/third
+
+$(B0_PAIRS)/edits.txt: $(B0_TERMS)/reference.blif $(B0)/base.txt $(B0)/synth.v flow/b0/terms.py flow/b0/pairs.py \
+		flow/b0/cones.py flow/b0/netlist.py
+	mkdir -p $(@D)
+	set -o pipefail; python3 flow/b0/terms.py --pairs --base $(B0)/base.txt --reference $< --b0 $(B0)/synth.v \
+		--liberty $(B0_LIBERTY) $(TOP_BANK_LIB) --edits $@.new --work $(B0_PAIRS) | tee $(B0_PAIRS)/terms.log
+	mv $@.new $@
+
+.PHONY: b0-pairs
+b0-pairs: $(B0_PAIRS)/edits.txt

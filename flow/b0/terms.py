@@ -324,9 +324,29 @@ def terms(banks, parts=None):
                                   both(signal(f"{unit}entry_valid[{entry}]"),
                                        invert(signal(f"{unit}newest_pass[{entry}]")),
                                        signal(f"{unit}g_decode[{entry}].beyond_q")))))
-        if wanted(reader, "newest"):
+        if parts is None:
             result.append((f"{unit}newest_servable",
                            either(signal(f"{unit}newest_servable"), signal(f"{unit}newest_beyond"))))
+        elif wanted(reader, "newest"):
+            # The readers of newest_servable take newest_lost and newest_complete directly, so each gets
+            # its own term: its A0 net or the new case, a newest entry that is servable by its beyond flag
+            # alone.
+            beyond = signal(f"{unit}newest_beyond")
+            result.append((f"{unit}newest_enters", either(signal(f"{unit}newest_enters"),
+                                                          both(signal(f"{unit}newest_any"), beyond))))
+            for entry in range(4):
+                result.append((f"{unit}select[{entry}]",
+                               either(signal(f"{unit}select[{entry}]"),
+                                      both(invert(signal(f"{unit}any_passed")), signal(f"{unit}newest[{entry}]"),
+                                           beyond))))
+            for stream in range(2):
+                on_stream = signal(f"{unit}newest_stream") if stream else invert(signal(f"{unit}newest_stream"))
+                result.append((f"{unit}newest_stream_ask[{stream}]",
+                               either(signal(f"{unit}newest_stream_ask[{stream}]"),
+                                      both(invert(signal(f"{unit}in_service")), invert(signal(f"{unit}any_passed")),
+                                           signal(f"{unit}newest_any"), invert(signal(f"{unit}newest_complete")),
+                                           beyond, zero(f"{unit}newest_error", f"{unit}newest_lost", f"{unit}newest_hit"),
+                                           on_stream))))
         # Synthesis folds each grantable term into the logic that reads it, so where the term has no net of its
         # own the nearest reader that has one is redriven: the kept ask wire, else the per-stream ask, else the
         # request registers' inputs.
@@ -445,7 +465,7 @@ def main():
     parser.add_argument("--pairs", action="store_true",
                         help="write the sequencers' change as substitutions of their complete and beyond pairs")
     parser.add_argument("--redrive", nargs="*", default=[],
-                        help="with pairs, sequencer parts kept as redriven terms, as READER:PART (window, advance)")
+                        help="with pairs, sequencer parts kept as redriven terms, as READER:PART (newest, window, advance)")
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
 
@@ -577,56 +597,73 @@ def main():
         kept = [term for term in selected if not term[0].startswith(arguments.leave_out)]
         print(f"left out on request: {len(selected) - len(kept)} term(s) of {arguments.leave_out}")
         selected = kept
-    # BOUND ROWS
-    # A0 masks the lower rows of a slot's bound with count_row_next[8], and B0 only once the slot is
-    # complete after the edge. With pairs, the loads of count_row_next[8] that feed nothing but the bound
-    # rows move to count_row_next[8] | !complete_after, and the eight row terms go.
-    row_moves = []
+    # BOUNDS BY SUBSTITUTION
+    # B0 changes a slot's bound only through complete_after (ca): the lower rows become A0 | count_row & !ca
+    # and the banks A0 & ca. With pairs, a net inside the logic that feeds only a slot's rows (or banks) is
+    # sought whose replacement by net | !ca or net & ca gives the B0 rows (or banks) on every vector, and
+    # the pins of that logic on it move to the new net, in place of the slot's row (or bank) terms.
+    bound_moves = []
     if arguments.pairs:
         for slot in range(16):
             unit = f"u_read_cluster.u_scoreboard.g_slot[{slot}]."
-            targets = set()
-            wanted_of = {}
-            for bit in range(8):
-                nets = set(structural(f"{unit}bound_row_next[{bit}]") or ())
-                targets |= nets
-                wanted = evaluate(either(signal(f"{unit}bound_row_next[{bit}]"),
-                                         both(signal(f"{unit}count_row_next[{bit}]"), invert(completion(slot)))),
-                                  reference)
-                wanted_of.update({net: wanted for net in nets})
-            source = set(structural(f"{unit}count_row_next[8]") or ())
-            if not targets or not source:
-                continue
-            cone = cones.fanin(base, targets)
-            gates = {base.logic_driver(net) for net in cone} - {None}
-            exclusive = set()
-            changed = True
-            while changed:
-                changed = False
-                for gate in gates - exclusive:
-                    outputs_of_gate = [base.pins[gate][pin] for pin in base.outputs[gate]]
-                    if all(load != "port" and (load in exclusive or (not base.combinational(load)
-                                                                     and out in targets))
-                           for out in outputs_of_gate for load, _ in base.loads.get(out, ())):
-                        exclusive.add(gate)
-                        changed = True
-            source_class = pairs.members(base, cells, {net: False for net in source})
-            found = [(gate, pin, source_class[net]) for gate in sorted(exclusive)
-                     for pin, net in base.pins[gate].items() if net in source_class and pin not in base.outputs[gate]]
-            # The move stands only if the rows it gives are those of B0 on every vector.
-            moved_value = evaluate(either(signal(f"{unit}count_row_next[8]"), invert(completion(slot))), reference)
-            override = {net: moved_value ^ cones.FULL if inverted else moved_value
-                        for net, inverted in source_class.items()}
-            region = {base.pins[gate][pin] for gate in exclusive for pin in base.outputs[gate]}
-            memo = {}
-            if found and all(values.of(net, memo, override, region, values.value) == wanted_of[net]
-                             for net in targets):
-                row_moves.append((slot, found))
-        moved_slots = {f"u_read_cluster.u_scoreboard.g_slot[{slot}].bound_row_next[{bit}]"
-                       for slot, _ in row_moves for bit in range(8)}
-        selected = [term for term in selected if term[0] not in moved_slots]
-        print(f"bound rows moved at count_row_next[8]: {len(row_moves)} slots, "
-              f"{sum(len(found) for _, found in row_moves)} pins")
+            complete_after = evaluate(completion(slot), reference)
+            rows = [(f"{unit}bound_row_next[{bit}]",
+                     either(signal(f"{unit}bound_row_next[{bit}]"),
+                            both(signal(f"{unit}count_row_next[{bit}]"), invert(completion(slot)))))
+                    for bit in range(8)]
+            banks = [(f"{unit}bound_bank_next[{bit}]", both(signal(f"{unit}bound_bank_next[{bit}]"), completion(slot)))
+                     for bit in range(3)]
+            # A group that no single net explains is tried bit by bit.
+            groups = [("rows", rows), ("banks", banks)]
+            for group, members_of_group in groups:
+                targets = set()
+                wanted_of = {}
+                for name, expression in members_of_group:
+                    nets = set(structural(name) or ())
+                    targets |= nets
+                    wanted_of.update({net: evaluate(expression, reference) for net in nets})
+                if not targets:
+                    continue
+                gates = {base.logic_driver(net) for net in cones.fanin(base, targets)} - {None}
+                exclusive = set()
+                changed = True
+                while changed:
+                    changed = False
+                    for gate in gates - exclusive:
+                        outputs_of_gate = [base.pins[gate][pin] for pin in base.outputs[gate]]
+                        if all(load != "port" and (load in exclusive or (not base.combinational(load)
+                                                                         and out in targets))
+                               for out in outputs_of_gate for load, _ in base.loads.get(out, ())):
+                            exclusive.add(gate)
+                            changed = True
+                region = {base.pins[gate][pin] for gate in exclusive for pin in base.outputs[gate]}
+                candidates = sorted({net for gate in exclusive for pin, net in base.pins[gate].items()
+                                     if pin not in base.outputs[gate] and pin in cells[base.masters[gate]].inputs})
+                found = None
+                for net in candidates:
+                    value = values.of(net)
+                    for form, moved in (("or", value | (complete_after ^ cones.FULL)), ("and", value & complete_after)):
+                        memo = {}
+                        if all(values.of(target, memo, {net: moved}, region, values.value) == wanted_of[target]
+                               for target in targets):
+                            found = (net, form)
+                            break
+                    if found:
+                        break
+                if found:
+                    net, form = found
+                    pins = [(gate, pin) for gate in sorted(exclusive) for pin, other in base.pins[gate].items()
+                            if other == net and pin in cells[base.masters[gate]].inputs]
+                    bound_moves.append((slot, group, net, form, pins, [name for name, _ in members_of_group]))
+                elif len(members_of_group) > 1:
+                    groups += [(f"{group}{index}", [member]) for index, member in enumerate(members_of_group)]
+        moved_terms = {name for *_, names in bound_moves for name in names}
+        selected = [term for term in selected if term[0] not in moved_terms]
+        with open(f"{arguments.work}/bounds.txt", "w") as handle:
+            for slot, group, net, form, pins, names in bound_moves:
+                handle.write(f"{slot}\t{group}\t{layout.raw_net[net]}\t{form}\t{len(pins)} pins\n")
+        print(f"bounds by substitution: {len(bound_moves)} groups, "
+              f"{sum(len(pins) for _, _, _, _, pins, _ in bound_moves)} pins")
 
     roots = {}
     for name, expression in selected:
@@ -678,7 +715,7 @@ def main():
         value = values.of(base.pins[instance][pin])
         return {base.pins[instance][pin]: inverted}, value ^ cones.FULL if inverted else value, name
 
-    row_gates = {gate for _, found in row_moves for gate, _, _ in found}
+    row_gates = {gate for *_, pins, _ in bound_moves for gate, _ in pins}
     row_outputs = {base.pins[gate][pin] for gate in row_gates for pin in base.outputs[gate]}
     tainted |= fanout(base, row_outputs) | row_outputs
     pair_list = []
@@ -692,8 +729,10 @@ def main():
                 beyond = register_nets(f"{unit}g_decode[{entry}].beyond_q")
                 pair_list.append(pairs.Pair(f"{unit}entry{entry}", complete, complete_value, {"entry": beyond}))
             complete, complete_value, _ = signal_nets(f"{unit}newest_complete")
-            pair_list.append(pairs.Pair(f"{unit}newest", complete, complete_value,
-                                        {"newest": ({}, reference.of(f"{unit}newest_beyond"), f"{unit}newest_beyond")}))
+            if (reader, "newest") not in parts:
+                pair_list.append(pairs.Pair(f"{unit}newest", complete, complete_value,
+                                            {"newest": ({}, reference.of(f"{unit}newest_beyond"),
+                                                        f"{unit}newest_beyond")}))
             complete, complete_value, _ = signal_nets(f"{unit}window_complete")
             contexts = {context: signal_nets(f"{unit}beyond_{context}")
                         for part, context in (("window", "now"), ("advance", "next")) if (reader, part) not in parts}
@@ -797,9 +836,14 @@ def main():
         kind = expression[0]
         if kind == "signal":
             return open_signal(expression[1], owner, spot)
-        found = existing(evaluate(expression, reference), owner, spot)
-        if found is not None:
-            return found
+        # A composite that the vectors cannot tell from one of its parts (saturated_next | count_row_next[8]
+        # against count_row_next[8], say) is built from its parts rather than matched by signature.
+        value = evaluate(expression, reference)
+        part_values = {evaluate(item, reference) for item in expression[1:]}
+        if kind == "not" or not part_values & {value, value ^ cones.FULL}:
+            found = existing(value, owner, spot)
+            if found is not None:
+                return found
         parts = [cut(item, owner, spot) for item in expression[1:]]
         if kind == "not":
             return f"(~{parts[0]})"
@@ -844,16 +888,15 @@ def main():
 
     for pair, instance, pin, kind, context, inverted in pair_moves:
         pair_port(pair, instance, kind, context, inverted)
-    for slot, found in row_moves:
-        owner = f"u_read_cluster.u_scoreboard.g_slot[{slot}].bound_rows"
+    for slot, group, net, form, pins, _ in bound_moves:
+        owner = f"u_read_cluster.u_scoreboard.g_slot[{slot}].{group}"
         roots.setdefault(owner, [])
-        unit = f"u_read_cluster.u_scoreboard.g_slot[{slot}]."
-        body = cut(either(signal(f"{unit}count_row_next[8]"), invert(completion(slot))), owner,
-                   layout.location[found[0][0]])
-        for inverted in sorted({inverted for _, _, inverted in found}):
-            port = f"r{slot}{'n' if inverted else 'p'}"
-            pair_ports[("rows", slot, inverted)] = port
-            assigns.append(f"  assign {port} = {'~' if inverted else ''}{body};")
+        complete_after = cut(completion(slot), owner, layout.location[pins[0][0]])
+        source = inputs.setdefault(net, f"i{len(inputs)}")
+        port = f"s{slot}_{group}"
+        pair_ports[("bounds", slot, group)] = port
+        body = f"{source} | ~{complete_after}" if form == "or" else f"{source} & {complete_after}"
+        assigns.append(f"  assign {port} = {body};")
     copy_ports = []
     for pair, instance, context, loads, complete_pins in pair_copies:
         master = base.masters[instance]
@@ -931,9 +974,9 @@ def main():
         port = pair_ports[("copy", instance, context)]
         for load, pin in loads:
             moves.append((load, pin, base.pins[load][pin], database_name(port)))
-    for slot, found in row_moves:
-        for gate, pin, inverted in found:
-            moves.append((gate, pin, base.pins[gate][pin], database_name(pair_ports[("rows", slot, inverted)])))
+    for slot, group, net, form, pins, _ in bound_moves:
+        for gate, pin in pins:
+            moves.append((gate, pin, net, database_name(pair_ports[("bounds", slot, group)])))
 
     # Placement, from the loads back to the cut
     loads_of = {}

@@ -16,6 +16,7 @@ from netlist import read_liberty, read_verilog
 BUFFERS = {0b10}
 INVERTERS = {0b01}
 NEW_CELL_LIBRARIES = ("AO", "INVBUF", "OA", "SIMPLE")
+SPARE_REACH = 60000     # database units (1 nm): four columns or eight rows of the spare grid
 DONT_USE = ["*x1p*_ASAP7*", "*xp*_ASAP7*", "*f_ASAP7*", "ICG*", "SDF*", "DFF*", "DHL*", "DLL*", "TIE*", "HB*", "FA*", "HA*"]
 
 
@@ -564,6 +565,25 @@ def main():
         value = reference.of(name)
         return trusted(value) and any(base.loads.get(net) for net in by_value.get(value, []) + by_value.get(value ^ cones.FULL, []))
 
+    def signal_nets(name, required=True):
+        value = reference.of(name)
+        if not trusted(value):
+            raise SystemExit(f"{name} has a weak signature")
+        found = {net: False for net in by_value.get(value, ())}
+        found.update({net: True for net in by_value.get(value ^ cones.FULL, ())})
+        found = {net: inverted for net, inverted in found.items() if base.loads.get(net)}
+        if not found and required:
+            raise SystemExit(f"no database net carries {name}")
+        return found, value, name
+
+    def register_nets(name):
+        instance = instance_of.get(name)
+        if instance is None or name not in registers:
+            return signal_nets(name)
+        pin, inverted = registers[name]
+        value = values.of(base.pins[instance][pin])
+        return {base.pins[instance][pin]: inverted}, value ^ cones.FULL if inverted else value, name
+
     selected = []
     chosen = {}
     # With pairs, a window whose beyond flag has no exact net keeps the redriven terms of the second method.
@@ -576,6 +596,21 @@ def main():
                 value = reference.of(unit + name)
                 if not trusted(value) or not any(base.loads.get(net) for net in
                                                  by_value.get(value, []) + by_value.get(value ^ cones.FULL, [])):
+                    parts.add((reader, part))
+        # A window context whose pair moves no pin reads its complete flag through a net that does not
+        # carry it alone (reader 1 forms its grantable terms so), and keeps the redriven terms as well.
+        for reader in range(8):
+            unit = f"u_read_cluster.g_reader[{reader}].u_sequencer."
+            complete, complete_value, _ = signal_nets(f"{unit}window_complete")
+            for part, context in (("window", "now"), ("advance", "next")):
+                if (reader, part) in parts:
+                    continue
+                others = {other: signal_nets(f"{unit}beyond_{other}") for other in ("now", "next")
+                          if (reader, "window" if other == "now" else "advance") not in parts}
+                trial = pairs.Pair(f"{unit}window", complete, complete_value, others, dropped=len(others) < 2)
+                moves_of_trial, copies_of_trial, _ = pairs.plan(trial, base, cells, values)
+                if not any(move[3] == context for move in moves_of_trial) \
+                        and not any(copy[1] == context for copy in copies_of_trial):
                     parts.add((reader, part))
         for item in arguments.redrive:
             reader, part = item.split(":")
@@ -696,25 +731,6 @@ def main():
     # one for the newest entry and one for the window in service, whose complete flag is read with
     # beyond_now and with beyond_next. The newest entry has no exact beyond net, so its compare is formed
     # anew from the bound and the entry's registers.
-    def signal_nets(name, required=True):
-        value = reference.of(name)
-        if not trusted(value):
-            raise SystemExit(f"{name} has a weak signature")
-        found = {net: False for net in by_value.get(value, ())}
-        found.update({net: True for net in by_value.get(value ^ cones.FULL, ())})
-        found = {net: inverted for net, inverted in found.items() if base.loads.get(net)}
-        if not found and required:
-            raise SystemExit(f"no database net carries {name}")
-        return found, value, name
-
-    def register_nets(name):
-        instance = instance_of.get(name)
-        if instance is None or name not in registers:
-            return signal_nets(name)
-        pin, inverted = registers[name]
-        value = values.of(base.pins[instance][pin])
-        return {base.pins[instance][pin]: inverted}, value ^ cones.FULL if inverted else value, name
-
     row_gates = {gate for *_, pins, _ in bound_moves for gate, _ in pins}
     row_outputs = {base.pins[gate][pin] for gate in row_gates for pin in base.outputs[gate]}
     tainted |= fanout(base, row_outputs) | row_outputs
@@ -1006,6 +1022,29 @@ def main():
         if not progress:
             raise SystemExit("the mapped logic has a loop")
 
+    # Spares: a new cell of a spare's type takes the nearest unused spare within SPARE_REACH of the place
+    # planned for it, closest pairs first. A spare is unused while every input is on a spare_low tie net.
+    unused = {}
+    for name in spares:
+        master = base.masters[name]
+        cell = cells.get(master)
+        if cell is None or cell.sequential or not cell.inputs or not all(net.startswith("spare_low_") for pin, net in base.pins[name].items()
+                                                      if pin in cell.inputs):
+            continue
+        unused.setdefault(master, []).append(name)
+    offers = []
+    for name, (master, pins) in new_cells.items():
+        for spare in unused.get(master, ()):
+            reach = distance(location[name], layout.location[spare])
+            if reach <= SPARE_REACH:
+                offers.append((reach, name, spare))
+    on_spare = {}
+    taken = set()
+    for reach, name, spare in sorted(offers):
+        if name not in on_spare and spare not in taken:
+            on_spare[name] = spare
+            taken.add(spare)
+
     # Dead logic: A0 cells whose every load moved away and that feed nothing else
     moved_pins = {(instance, pin) for instance, pin, old, new in moves}
     read_nets = {net for master, pins in new_cells.values() for pin, net in pins.items()
@@ -1091,6 +1130,11 @@ def main():
         masters[master] = masters.get(master, 0) + 1
     print(f"cut inputs: {len(inputs)}; new cells: {len(new_cells)}; pins moved: {len(moves)}; "
           f"dead cells removed: {len(removed)}")
+    print(f"new cells of a spare's type with an unused spare within {SPARE_REACH / 1000:.0f} um: {len(on_spare)} "
+          f"of {sum(len(names) for names in unused.values())} spares; cells then added: {len(new_cells) - len(on_spare)}")
+    with open(f"{arguments.work}/spares.txt", "w") as handle:
+        for name, spare in sorted(on_spare.items()):
+            handle.write(f"{name}\t{new_cells[name][0]}\t{spare}\t{distance(location[name], layout.location[spare]) / 1000:.1f}\n")
     for master in sorted(masters):
         print(f"  {masters[master]:4d}  {master}")
     print(f"simulation against B0: {len(wrong)} of {len(shared)} shared endpoints differ")

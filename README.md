@@ -62,8 +62,12 @@ equal to the B0 netlist, but it adds 5,118 cells against the 400 allowed,
 because ABC restructured the logic around the change. A second method
 (`make b0-terms`, runs/b0_patch_second.rst) forms the B0 terms from A0 nets
 found by simulation signature. It plans 1,405 cells and still differs from
-B0 at 68 endpoints, so it was not applied. The read cluster's spare cells
-are not used yet, and B0 is not routed.
+B0 at 68 endpoints, so it was not applied. A third method (`make b0-pairs`,
+runs/b0_patch_third.rst) applies the change as a substitution of each
+complete and beyond flag pair at the loads of their nets, and of one net
+per slot for the bounds. It plans 727 cells, 652 once 75 spare cells are
+matched, and differs from B0 at 47 endpoints behind the newest entry of six
+readers, so it was not applied either, and B0 is not routed.
 
 After the freeze, the read cluster was reworked for the B0 timing reserve,
 with no change at any port or in any cycle, and the placement ends with a
@@ -103,8 +107,9 @@ and "top pass 7 ECO" its final database after the ECO round of commit
 a68e0bf, by the flow's report, the project's checks and the whole sign-off
 run on it at commit cf71a99 (all in runs/top_a0_pass7.rst), "B0 patch" the
 patch stage on the seventh pass's routed database (runs/b0_patch_first.rst),
-and "B0 terms" the second method on the final database
-(runs/b0_patch_second.rst).
+"B0 terms" the second method on the final database
+(runs/b0_patch_second.rst), and "B0 pairs" the third
+(runs/b0_patch_third.rst).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -124,7 +129,7 @@ and "B0 terms" the second method on the final database
 | planned cells: 38,000 per bank, 36,000 at top (at most 1.5 times) | bank 7,382 logic cells; top 72,656 in the frozen RTL's netlist, 72,462 after the reserve rework (over 54,000) | bank sign-off; top pass 5 sign-off; reserve rework |
 | about 170,000 placed cells | 207,487: 8 x 11,750 in the routed banks and 113,487 in the seventh pass's final top (without taps and fill); 205,516 before its ECO round | bank sign-off; top pass 7 ECO; top pass 7 |
 | B0 reserve: 150 ps of setup at SS at placement on the grant loop and into the readers, A0 and B0 | A0: +160.4 ps reader to reader, +160.6 ps from the scoreboard's view, +191.9 ps from the allocator, +186.3 ps into the judgement bound; B0: +160.5, +159.9, +210.6, +190.6 ps | reserve rework (margin round) |
-| B0 patch at most 400 top cells | 5,118 added and 1,203 removed by the first patch stage (cones copied; proved equivalent by sign-off's equiv); 1,405 planned by the second method, which still differs from B0 at 68 endpoints; 72,465 against 72,462 logic cells when synthesized; not met | B0 patch; B0 terms; reserve rework |
+| B0 patch at most 400 top cells | 5,118 added and 1,203 removed by the first patch stage (cones copied; proved equivalent by sign-off's equiv); 1,405 planned by the second method, which still differs from B0 at 68 endpoints; 652 (727 less 75 on spares) planned by the third, which differs at 47; 72,465 against 72,462 logic cells when synthesized; not met | B0 patch; B0 terms; B0 pairs; reserve rework |
 
 ## Mutants
 
@@ -207,6 +212,7 @@ Debian's `rumur` and a C compiler; `python3 -m pytest` runs the model tests.
 | `make top-image-routed` | the routed top's picture from the final DEF |
 | `make scan-shift-bank`, `make scan-shift-top` | scan shift simulation of a level's final netlist |
 | `make b0-rtl`, `make b0-synth`, `make b0-changes`, `make b0-patch` | the B0 patch on a copy of the RTL under `build/b0/`, its synthesis, the endpoints whose logic changes, and their cones copied into an A0 database (`B0_BASE_DB`) |
+| `make b0-terms`, `make b0-pairs` | the second and third B0 methods' edits for the A0 final database, each checked by simulation against the B0 netlist (opt-in; neither simulates as B0 yet) |
 
 `build/` is a link to a folder under `/var/cache` or a plain folder; every
 stage is redone when the content of its inputs changes.

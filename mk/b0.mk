@@ -121,8 +121,8 @@ b0-terms: $(B0_TERMS)/edits.txt
 
 # PAIRS
 # The third method: the sequencers' change as substitutions of each complete and beyond pair at the loads of
-# their nets, the scoreboard's bounds as redriven terms. Opt-in, because its patched netlist does not yet
-# simulate as B0 (runs/b0_patch_third.rst).
+# their nets, and each slot's bounds at one net where one explains them. Opt-in, because its patched netlist
+# does not yet simulate as B0 (runs/b0_patch_third.rst).
 B0_PAIRS := $(B0)/third
 
 $(B0_PAIRS)/edits.txt: $(B0_TERMS)/reference.blif $(B0)/base.txt $(B0)/synth.v flow/b0/terms.py flow/b0/pairs.py \

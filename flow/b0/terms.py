@@ -7,6 +7,7 @@ import subprocess
 import sys
 
 import cones
+import pairs
 
 sys.setrecursionlimit(100000)
 from cones import Simulation, Vectors, endpoints, graph_of_dump, graph_of_verilog, label, register_name
@@ -15,6 +16,7 @@ from netlist import read_liberty, read_verilog
 BUFFERS = {0b10}
 INVERTERS = {0b01}
 NEW_CELL_LIBRARIES = ("AO", "INVBUF", "OA", "SIMPLE")
+SPARE_REACH = 60000     # database units (1 nm): four columns or eight rows of the spare grid
 DONT_USE = ["*x1p*_ASAP7*", "*xp*_ASAP7*", "*f_ASAP7*", "ICG*", "SDF*", "DFF*", "DHL*", "DLL*", "TIE*", "HB*", "FA*", "HA*"]
 
 
@@ -23,12 +25,25 @@ DONT_USE = ["*x1p*_ASAP7*", "*xp*_ASAP7*", "*f_ASAP7*", "ICG*", "SDF*", "DFF*", 
 # name and its own function. A register of the reference takes the same vector as the database register
 # of one of its names, inverted where the database cell gives QN.
 
+# Of several registers with one data input, a dropped one takes the value of a copy of its own bus where
+# there is one. The four beat_valid copies of an ingress share their data input with data_enable, and
+# synthesis kept copy 0, so binding copy 1 to data_enable gave the slots of one group a register that
+# neither netlist reads there.
+def kin(register, candidates):
+    stem = re.sub(r"\[\d+\]$", "", register)
+    for candidate in candidates:
+        if re.sub(r"\[\d+\]$", "", candidate) == stem:
+            return candidate
+    return candidates[0]
+
+
 class Reference:
     def __init__(self, path, cells):
         self.cells = cells
         self.gates = {}         # net -> (inputs, cubes, output polarity)
         self.kit = {}           # net -> (cell, pin, {pin: net})
         self.flops = {}         # Q net -> D net
+        self.clocks = {}        # Q net -> clock net
         self.leaves = set()
         self.inputs = []
         with open(path) as handle:
@@ -57,12 +72,14 @@ class Reference:
                 self.gates[nets[-1]] = (nets[:-1], cubes, polarity)
             elif fields[0] == ".latch":
                 self.flops[fields[2]] = fields[1]
+                self.clocks[fields[2]] = fields[4] if len(fields) > 4 else None
             elif fields[0] == ".subckt":
                 master = fields[1]
                 pins = dict(item.split("=", 1) for item in fields[2:])
                 cell = cells.get(master)
                 if master.startswith("$_") and "DFF" in master:
                     self.flops[pins["Q"]] = pins.get("D")
+                    self.clocks[pins["Q"]] = pins.get("C")
                 elif cell is not None and not cell.sequential and cell.evaluate:
                     for pin in cell.evaluate:
                         self.kit[pins[pin]] = (master, pin, pins)
@@ -106,7 +123,7 @@ class Reference:
             pin, inverted = registers[match]
             value = vectors.of(("state", match, pin))
             self.value[q] = value ^ cones.FULL if inverted else value
-            by_data.setdefault(self.source(self.flops[q]), q)
+            by_data.setdefault(self.source(self.flops[q]), []).append(q)
 
         # Synthesis merges registers of one data input and drops those of a constant one, so such a register
         # takes the value of the one that stayed.
@@ -116,7 +133,7 @@ class Reference:
             if data in ("$false", "$true"):
                 self.value[q] = self.value[data]
             elif data in by_data:
-                self.value[q] = self.value[by_data[data]]
+                self.value[q] = self.value[kin(q, by_data[data])]
             else:
                 missing.append(q)
                 self.value[q] = vectors.of(("reference", q))
@@ -131,14 +148,14 @@ class Reference:
         data_value = {}
         for q in self.flops:
             if q not in missing:
-                data_value.setdefault(self.of(self.flops[q]), q)
+                data_value.setdefault(self.of(self.flops[q]), []).append(q)
         settled = {}
         for q in missing:
             data = self.of(self.flops[q])
             if data in (0, cones.FULL):
                 settled[q] = data
             elif data in data_value:
-                settled[q] = leaves[data_value[data]]
+                settled[q] = leaves[kin(q, data_value[data])]
         self.value = leaves
         self.value.update(settled)
         missing = [q for q in missing if q not in settled]
@@ -222,6 +239,39 @@ class Mixed:
         return self.plain.of(name) | (self.biased.of(name) << self.shift)
 
 
+# COPIES
+# Registers of one clock and one data input are copies, and the two syntheses read different copies in
+# places (the newest entry's row offset and the upper bits of its offset, say). Every copy therefore takes
+# the value of the first copy in name order, in the reference and in each netlist, as after the first edge.
+
+def bind_copies(reference, registers, vectors, netlists):
+    reference.bind(registers, vectors)
+    groups = {}
+    for q in sorted(reference.flops):
+        data = reference.of(reference.flops[q])
+        if not cones.weak(data):
+            groups.setdefault((data, reference.source(reference.clocks.get(q) or "")), []).append(q)
+    reference.bind(registers, vectors)
+    value_of_copy = {}
+    for group in groups.values():
+        for q in group[1:]:
+            value_of_copy[q] = reference.value[group[0]]
+    reference.value.update(value_of_copy)
+    flop_of = {name: q for q in reference.flops for name in reference.names_of(q)}
+    seeded = 0
+    for graph, simulation in netlists:
+        for instance, master in graph.masters.items():
+            cell = graph.cells.get(master)
+            q = flop_of.get(register_name(instance))
+            if cell is None or not cell.sequential or q not in value_of_copy or instance.startswith("spare_"):
+                continue
+            for pin in graph.outputs[instance]:
+                value = value_of_copy[q]
+                simulation.value[graph.pins[instance][pin]] = value ^ cones.FULL if pin.endswith("N") else value
+            seeded += 1
+    return seeded
+
+
 # TERMS OF THE CHANGE
 # Each term redrives the database nets that carry one A0 signal with its B0 expression. An expression is a
 # tuple over RTL signals of the A0 reference: ("signal", name), ("not", x), ("and", ...), ("or", ...),
@@ -247,20 +297,57 @@ def zero(*names):
     return both(*[invert(signal(name)) for name in names])
 
 
-def terms(banks):
+def completion(slot):
+    """complete_after of the B0 scoreboard: complete after the edge at which the count gate opens."""
+    unit = f"u_read_cluster.u_scoreboard.g_slot[{slot}]."
+    state_low = signal(f"{unit}state_q[0]")
+    state_high = signal(f"{unit}state_q[1]")
+    capturing = both(state_high, invert(state_low))
+    return both(invert(signal(f"u_read_cluster.u_scoreboard.clear[{slot}]")),
+                either(both(state_low, either(state_high, zero(*[f"{unit}last_offset_q[{i}]" for i in range(11)]))),
+                       both(capturing, signal(f"{unit}beat_valid_own"),
+                            signal(f"u_read_cluster.u_scoreboard.reach_length[{slot}]"))))
+
+
+def terms(banks, parts=None):
+    """Every term, or of the sequencers only the (reader, part) pairs given."""
     result = []
+
+    def wanted(reader, part):
+        return parts is None or (reader, part) in parts
 
     # SEQUENCERS
     for reader in range(8):
         unit = f"u_read_cluster.g_reader[{reader}].u_sequencer."
-        for entry in range(4):
+        for entry in range(4 if wanted(reader, "servable") else 0):
             result.append((f"{unit}servable[{entry}]",
                            either(signal(f"{unit}servable[{entry}]"),
                                   both(signal(f"{unit}entry_valid[{entry}]"),
                                        invert(signal(f"{unit}newest_pass[{entry}]")),
                                        signal(f"{unit}g_decode[{entry}].beyond_q")))))
-        result.append((f"{unit}newest_servable",
-                       either(signal(f"{unit}newest_servable"), signal(f"{unit}newest_beyond"))))
+        if parts is None:
+            result.append((f"{unit}newest_servable",
+                           either(signal(f"{unit}newest_servable"), signal(f"{unit}newest_beyond"))))
+        elif wanted(reader, "newest"):
+            # The readers of newest_servable take newest_lost and newest_complete directly, so each gets
+            # its own term: its A0 net or the new case, a newest entry that is servable by its beyond flag
+            # alone.
+            beyond = signal(f"{unit}newest_beyond")
+            result.append((f"{unit}newest_enters", either(signal(f"{unit}newest_enters"),
+                                                          both(signal(f"{unit}newest_any"), beyond))))
+            for entry in range(4):
+                result.append((f"{unit}select[{entry}]",
+                               either(signal(f"{unit}select[{entry}]"),
+                                      both(invert(signal(f"{unit}any_passed")), signal(f"{unit}newest[{entry}]"),
+                                           beyond))))
+            for stream in range(2):
+                on_stream = signal(f"{unit}newest_stream") if stream else invert(signal(f"{unit}newest_stream"))
+                result.append((f"{unit}newest_stream_ask[{stream}]",
+                               either(signal(f"{unit}newest_stream_ask[{stream}]"),
+                                      both(invert(signal(f"{unit}in_service")), invert(signal(f"{unit}any_passed")),
+                                           signal(f"{unit}newest_any"), invert(signal(f"{unit}newest_complete")),
+                                           beyond, zero(f"{unit}newest_error", f"{unit}newest_lost", f"{unit}newest_hit"),
+                                           on_stream))))
         # Synthesis folds each grantable term into the logic that reads it, so where the term has no net of its
         # own the nearest reader that has one is redriven: the kept ask wire, else the per-stream ask, else the
         # request registers' inputs.
@@ -279,7 +366,8 @@ def terms(banks):
                                   invert(signal(f"{unit}written_target[{2 * bank + stream}]")),
                                   committed, on_stream, signal(f"{unit}window_bank[{bank}]"))))
                      for bank in range(banks)]
-            result.append(if_window + [[(f"{unit}window_stream_ask[{stream}]",
+            if wanted(reader, "window"):
+                result.append(if_window + [[(f"{unit}window_stream_ask[{stream}]",
                                          both(signal(f"{unit}in_service"), window_check, on_stream))], holds])
         grantable = ("xor", signal(f"{unit}window_complete"), signal(f"{unit}beyond_next"))
         advance = both(invert(signal(f"{unit}last_now")), invert(signal(f"{unit}lost_next")), grantable)
@@ -291,19 +379,13 @@ def terms(banks):
                          both(invert(signal(f"{unit}rst")), invert(signal(f"{unit}written_target[{2 * bank + stream}]")),
                               stream_ask, signal(f"{unit}advance_bank[{bank}]")))
                         for bank in range(banks)]
-            result.append(if_grantable + [[(f"{unit}advance_stream[{stream}]", stream_ask)], requests])
+            if wanted(reader, "advance"):
+                result.append(if_grantable + [[(f"{unit}advance_stream[{stream}]", stream_ask)], requests])
 
     # SCOREBOARD BOUNDS
     for slot in range(16):
         unit = f"u_read_cluster.u_scoreboard.g_slot[{slot}]."
-        state_low = signal(f"{unit}state_q[0]")
-        state_high = signal(f"{unit}state_q[1]")
-        capturing = both(state_high, invert(state_low))
-        complete_after = both(invert(signal(f"u_read_cluster.u_scoreboard.clear[{slot}]")),
-                              either(both(state_low, either(state_high, zero(*[f"{unit}last_offset_q[{i}]"
-                                                                               for i in range(11)]))),
-                                     both(capturing, signal(f"{unit}beat_valid_own"),
-                                          signal(f"u_read_cluster.u_scoreboard.reach_length[{slot}]"))))
+        complete_after = completion(slot)
         for bit in range(8):
             result.append((f"{unit}bound_row_next[{bit}]",
                            either(signal(f"{unit}bound_row_next[{bit}]"),
@@ -381,6 +463,10 @@ def main():
     parser.add_argument("--edits", required=True)
     parser.add_argument("--work", required=True, help="folder for the mapping and the reports")
     parser.add_argument("--leave-out", default="", help="a term left out, by the start of its signal name")
+    parser.add_argument("--pairs", action="store_true",
+                        help="write the sequencers' change as substitutions of their complete and beyond pairs")
+    parser.add_argument("--redrive", nargs="*", default=[],
+                        help="with pairs, sequencer parts kept as redriven terms, as READER:PART (newest, window, advance)")
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
 
@@ -403,6 +489,7 @@ def main():
     print(f"reference registers: {len(reference.flops)}; {unmatched} without a database register of their name, "
           f"{missing} of them with no merged or constant counterpart")
     values = Simulation(base, "base", vectors)
+    print(f"registers bound as copies: {bind_copies(reference, registers, vectors, [(base, values)])}")
     spares = {name for name in base.masters if name.startswith("spare_")}
     clocks = cones.clock_cells(base, ["clk_core", "clk_fabric"])
     by_value = {}
@@ -478,9 +565,58 @@ def main():
         value = reference.of(name)
         return trusted(value) and any(base.loads.get(net) for net in by_value.get(value, []) + by_value.get(value ^ cones.FULL, []))
 
+    def signal_nets(name, required=True):
+        value = reference.of(name)
+        if not trusted(value):
+            raise SystemExit(f"{name} has a weak signature")
+        found = {net: False for net in by_value.get(value, ())}
+        found.update({net: True for net in by_value.get(value ^ cones.FULL, ())})
+        found = {net: inverted for net, inverted in found.items() if base.loads.get(net)}
+        if not found and required:
+            raise SystemExit(f"no database net carries {name}")
+        return found, value, name
+
+    def register_nets(name):
+        instance = instance_of.get(name)
+        if instance is None or name not in registers:
+            return signal_nets(name)
+        pin, inverted = registers[name]
+        value = values.of(base.pins[instance][pin])
+        return {base.pins[instance][pin]: inverted}, value ^ cones.FULL if inverted else value, name
+
     selected = []
     chosen = {}
-    for term in terms(8):
+    # With pairs, a window whose beyond flag has no exact net keeps the redriven terms of the second method.
+    parts = None
+    if arguments.pairs:
+        parts = set()
+        for reader in range(8):
+            unit = f"u_read_cluster.g_reader[{reader}].u_sequencer."
+            for part, name in (("window", "beyond_now"), ("advance", "beyond_next")):
+                value = reference.of(unit + name)
+                if not trusted(value) or not any(base.loads.get(net) for net in
+                                                 by_value.get(value, []) + by_value.get(value ^ cones.FULL, [])):
+                    parts.add((reader, part))
+        # A window context whose pair moves no pin reads its complete flag through a net that does not
+        # carry it alone (reader 1 forms its grantable terms so), and keeps the redriven terms as well.
+        for reader in range(8):
+            unit = f"u_read_cluster.g_reader[{reader}].u_sequencer."
+            complete, complete_value, _ = signal_nets(f"{unit}window_complete")
+            for part, context in (("window", "now"), ("advance", "next")):
+                if (reader, part) in parts:
+                    continue
+                others = {other: signal_nets(f"{unit}beyond_{other}") for other in ("now", "next")
+                          if (reader, "window" if other == "now" else "advance") not in parts}
+                trial = pairs.Pair(f"{unit}window", complete, complete_value, others, dropped=len(others) < 2)
+                moves_of_trial, copies_of_trial, _ = pairs.plan(trial, base, cells, values)
+                if not any(move[3] == context for move in moves_of_trial) \
+                        and not any(copy[1] == context for copy in copies_of_trial):
+                    parts.add((reader, part))
+        for item in arguments.redrive:
+            reader, part = item.split(":")
+            parts.add((int(reader), part))
+        print(f"windows kept as redriven terms: {sorted(parts)}")
+    for term in terms(8, parts):
         options = term if isinstance(term, list) else [[term]]
         for option in options:
             names = [name for name, expression in option]
@@ -496,6 +632,74 @@ def main():
         kept = [term for term in selected if not term[0].startswith(arguments.leave_out)]
         print(f"left out on request: {len(selected) - len(kept)} term(s) of {arguments.leave_out}")
         selected = kept
+    # BOUNDS BY SUBSTITUTION
+    # B0 changes a slot's bound only through complete_after (ca): the lower rows become A0 | count_row & !ca
+    # and the banks A0 & ca. With pairs, a net inside the logic that feeds only a slot's rows (or banks) is
+    # sought whose replacement by net | !ca or net & ca gives the B0 rows (or banks) on every vector, and
+    # the pins of that logic on it move to the new net, in place of the slot's row (or bank) terms.
+    bound_moves = []
+    if arguments.pairs:
+        for slot in range(16):
+            unit = f"u_read_cluster.u_scoreboard.g_slot[{slot}]."
+            complete_after = evaluate(completion(slot), reference)
+            rows = [(f"{unit}bound_row_next[{bit}]",
+                     either(signal(f"{unit}bound_row_next[{bit}]"),
+                            both(signal(f"{unit}count_row_next[{bit}]"), invert(completion(slot)))))
+                    for bit in range(8)]
+            banks = [(f"{unit}bound_bank_next[{bit}]", both(signal(f"{unit}bound_bank_next[{bit}]"), completion(slot)))
+                     for bit in range(3)]
+            # A group that no single net explains is tried bit by bit.
+            groups = [("rows", rows), ("banks", banks)]
+            for group, members_of_group in groups:
+                targets = set()
+                wanted_of = {}
+                for name, expression in members_of_group:
+                    nets = set(structural(name) or ())
+                    targets |= nets
+                    wanted_of.update({net: evaluate(expression, reference) for net in nets})
+                if not targets:
+                    continue
+                gates = {base.logic_driver(net) for net in cones.fanin(base, targets)} - {None}
+                exclusive = set()
+                changed = True
+                while changed:
+                    changed = False
+                    for gate in gates - exclusive:
+                        outputs_of_gate = [base.pins[gate][pin] for pin in base.outputs[gate]]
+                        if all(load != "port" and (load in exclusive or (not base.combinational(load)
+                                                                         and out in targets))
+                               for out in outputs_of_gate for load, _ in base.loads.get(out, ())):
+                            exclusive.add(gate)
+                            changed = True
+                region = {base.pins[gate][pin] for gate in exclusive for pin in base.outputs[gate]}
+                candidates = sorted({net for gate in exclusive for pin, net in base.pins[gate].items()
+                                     if pin not in base.outputs[gate] and pin in cells[base.masters[gate]].inputs})
+                found = None
+                for net in candidates:
+                    value = values.of(net)
+                    for form, moved in (("or", value | (complete_after ^ cones.FULL)), ("and", value & complete_after)):
+                        memo = {}
+                        if all(values.of(target, memo, {net: moved}, region, values.value) == wanted_of[target]
+                               for target in targets):
+                            found = (net, form)
+                            break
+                    if found:
+                        break
+                if found:
+                    net, form = found
+                    pins = [(gate, pin) for gate in sorted(exclusive) for pin, other in base.pins[gate].items()
+                            if other == net and pin in cells[base.masters[gate]].inputs]
+                    bound_moves.append((slot, group, net, form, pins, [name for name, _ in members_of_group]))
+                elif len(members_of_group) > 1:
+                    groups += [(f"{group}{index}", [member]) for index, member in enumerate(members_of_group)]
+        moved_terms = {name for *_, names in bound_moves for name in names}
+        selected = [term for term in selected if term[0] not in moved_terms]
+        with open(f"{arguments.work}/bounds.txt", "w") as handle:
+            for slot, group, net, form, pins, names in bound_moves:
+                handle.write(f"{slot}\t{group}\t{layout.raw_net[net]}\t{form}\t{len(pins)} pins\n")
+        print(f"bounds by substitution: {len(bound_moves)} groups, "
+              f"{sum(len(pins) for _, _, _, _, pins, _ in bound_moves)} pins")
+
     roots = {}
     for name, expression in selected:
         value = evaluate(signal(name), reference)
@@ -521,6 +725,57 @@ def main():
     root_nets = {net for found in roots.values() for net, _ in found}
     tainted = fanout(base, root_nets) - root_nets
     print(f"terms: {len(selected)}; root nets: {len(root_nets)}; nets downstream of them: {len(tainted)}")
+
+    # PAIRS
+    # Each reader has a pair for each of its four queued entries (the complete_q and beyond_q registers),
+    # one for the newest entry and one for the window in service, whose complete flag is read with
+    # beyond_now and with beyond_next. The newest entry has no exact beyond net, so its compare is formed
+    # anew from the bound and the entry's registers.
+    row_gates = {gate for *_, pins, _ in bound_moves for gate, _ in pins}
+    row_outputs = {base.pins[gate][pin] for gate in row_gates for pin in base.outputs[gate]}
+    tainted |= fanout(base, row_outputs) | row_outputs
+    pair_list = []
+    pair_moves = []
+    pair_copies = []
+    if arguments.pairs:
+        for reader in range(8):
+            unit = f"u_read_cluster.g_reader[{reader}].u_sequencer."
+            for entry in range(4):
+                complete, complete_value, _ = register_nets(f"{unit}g_decode[{entry}].complete_q")
+                beyond = register_nets(f"{unit}g_decode[{entry}].beyond_q")
+                pair_list.append(pairs.Pair(f"{unit}entry{entry}", complete, complete_value, {"entry": beyond}))
+            complete, complete_value, _ = signal_nets(f"{unit}newest_complete")
+            if (reader, "newest") not in parts:
+                pair_list.append(pairs.Pair(f"{unit}newest", complete, complete_value,
+                                            {"newest": ({}, reference.of(f"{unit}newest_beyond"),
+                                                        f"{unit}newest_beyond")}))
+            complete, complete_value, _ = signal_nets(f"{unit}window_complete")
+            contexts = {context: signal_nets(f"{unit}beyond_{context}")
+                        for part, context in (("window", "now"), ("advance", "next")) if (reader, part) not in parts}
+            pair_list.append(pairs.Pair(f"{unit}window", complete, complete_value, contexts,
+                                        dropped=len(contexts) < 2))
+        unsolved_all = []
+        for pair in pair_list:
+            moves_of_pair, copies, unsolved = pairs.plan(pair, base, cells, values)
+            pair_moves += [(pair,) + move for move in moves_of_pair]
+            pair_copies += [(pair,) + copy for copy in copies]
+            unsolved_all += [(pair.label, instance) for instance in unsolved]
+        for label_of_pair, instance in unsolved_all:
+            print(f"  pair {label_of_pair}: no substitution for {instance} ({base.masters[instance]})")
+        if unsolved_all:
+            raise SystemExit(f"{len(unsolved_all)} gates of the pairs have no substitution")
+        moved_gates = {instance for _, instance, *rest in pair_moves} | {instance for _, instance, *rest in pair_copies}
+        pair_outputs = {base.pins[instance][pin] for instance in moved_gates for pin in base.outputs[instance]
+                        if base.combinational(instance)}
+        tainted |= fanout(base, pair_outputs) | pair_outputs
+        with open(f"{arguments.work}/pairs.txt", "w") as handle:
+            for pair, instance, pin, kind, context, inverted in pair_moves:
+                handle.write(f"{pair.label}\t{context}\t{instance}\t{base.masters[instance]}\t{pin}\t{kind}"
+                             f"\t{'inverted' if inverted else 'as is'}\n")
+            for pair, instance, context, loads, complete_pins in pair_copies:
+                handle.write(f"{pair.label}\t{context}\t{instance}\t{base.masters[instance]}\tcopy\t{len(loads)} loads\n")
+        print(f"pairs: {len(pair_list)}; pins moved by them: {len(pair_moves)}; gates: {len(moved_gates)}; "
+              f"gates copied for a second context: {len(pair_copies)}")
 
     # CUT
     # Every subterm that the database already carries is read from the net nearest the term's loads. A
@@ -597,9 +852,14 @@ def main():
         kind = expression[0]
         if kind == "signal":
             return open_signal(expression[1], owner, spot)
-        found = existing(evaluate(expression, reference), owner, spot)
-        if found is not None:
-            return found
+        # A composite that the vectors cannot tell from one of its parts (saturated_next | count_row_next[8]
+        # against count_row_next[8], say) is built from its parts rather than matched by signature.
+        value = evaluate(expression, reference)
+        part_values = {evaluate(item, reference) for item in expression[1:]}
+        if kind == "not" or not part_values & {value, value ^ cones.FULL}:
+            found = existing(value, owner, spot)
+            if found is not None:
+                return found
         parts = [cut(item, owner, spot) for item in expression[1:]]
         if kind == "not":
             return f"(~{parts[0]})"
@@ -618,11 +878,67 @@ def main():
             port = f"o{index}{'n' if inverted else 'p'}"
             outputs[(name, inverted)] = port
             assigns.append(f"  assign {port} = {'~' if inverted else ''}{body};")
+    pair_ports = {}
+
+    def pair_port(pair, instance, kind, context, inverted):
+        key = (pair.label, context, kind, inverted)
+        if key in pair_ports:
+            return pair_ports[key]
+        root, root_inverted = sorted(pair.complete.items())[0]
+        complete = ("~" if root_inverted else "") + inputs.setdefault(root, f"i{len(inputs)}")
+        nets_of_beyond = pair.beyond[context][0]
+        if nets_of_beyond:
+            root, root_inverted = sorted(nets_of_beyond.items())[0]
+            beyond = ("~" if root_inverted else "") + inputs.setdefault(root, f"i{len(inputs)}")
+        else:
+            owner = f"{pair.label}.{context}"
+            roots.setdefault(owner, [])
+            spot = layout.location[instance]
+            beyond = cut(signal(pair.beyond[context][2]), owner, spot)
+        body = {"complete": f"{complete} | {beyond}", "beyond": f"{complete} & {beyond}",
+                "exclusive": f"{complete} ^ {beyond}"}[kind]
+        port = f"q{len(pair_ports)}"
+        pair_ports[key] = port
+        assigns.append(f"  assign {port} = {'~' if inverted else ''}({body});")
+        return port
+
+    for pair, instance, pin, kind, context, inverted in pair_moves:
+        pair_port(pair, instance, kind, context, inverted)
+    for slot, group, net, form, pins, _ in bound_moves:
+        owner = f"u_read_cluster.u_scoreboard.g_slot[{slot}].{group}"
+        roots.setdefault(owner, [])
+        complete_after = cut(completion(slot), owner, layout.location[pins[0][0]])
+        source = inputs.setdefault(net, f"i{len(inputs)}")
+        port = f"s{slot}_{group}"
+        pair_ports[("bounds", slot, group)] = port
+        body = f"{source} | ~{complete_after}" if form == "or" else f"{source} & {complete_after}"
+        assigns.append(f"  assign {port} = {body};")
+    copy_ports = []
+    for pair, instance, context, loads, complete_pins in pair_copies:
+        master = base.masters[instance]
+        parts = []
+        for pin in cells[master].inputs:
+            if pin in complete_pins:
+                parts.append(pair_port(pair, instance, "complete", context, complete_pins[pin]))
+            else:
+                parts.append(inputs.setdefault(base.pins[instance][pin], f"i{len(inputs)}"))
+        body = re.sub(r"v\[(\d+)\]", lambda match: parts[int(match.group(1))],
+                      cells[master].source[base.outputs[instance][0]]).replace("(-1)", "1'b1")
+        port = f"k{len(copy_ports)}"
+        copy_ports.append(port)
+        pair_ports[("copy", instance, context)] = port
+        assigns.append(f"  assign {port} = {body};")
     print(f"reference nets opened into gates: {len(opened)}")
 
     stem = f"{arguments.work}/terms"
+    with open(f"{arguments.work}/ports.txt", "w") as handle:
+        for (name, inverted), port in outputs.items():
+            handle.write(f"{port}\t{name}\n")
+        for key, port in pair_ports.items():
+            handle.write(f"{port}\t" + "\t".join(str(item) for item in key) + "\n")
     with open(f"{stem}.v", "w") as handle:
-        ports = [f"input {port}" for port in inputs.values()] + [f"output {port}" for port in outputs.values()]
+        ports = [f"input {port}" for port in inputs.values()] + [f"output {port}" for port in outputs.values()] \
+            + [f"output {port}" for port in pair_ports.values()]
         handle.write("module terms (\n  " + ",\n  ".join(ports) + "\n);\n" + "\n".join(assigns) + "\nendmodule\n")
 
     # MAPPING
@@ -667,6 +983,16 @@ def main():
                 continue
             for instance, pin in sorted(base.loads.get(net, ())):
                 moves.append((instance, pin, net, database_name(port)))
+    for pair, instance, pin, kind, context, inverted in pair_moves:
+        port = pair_ports[(pair.label, context, kind, inverted)]
+        moves.append((instance, pin, base.pins[instance][pin], database_name(port)))
+    for pair, instance, context, loads, complete_pins in pair_copies:
+        port = pair_ports[("copy", instance, context)]
+        for load, pin in loads:
+            moves.append((load, pin, base.pins[load][pin], database_name(port)))
+    for slot, group, net, form, pins, _ in bound_moves:
+        for gate, pin in pins:
+            moves.append((gate, pin, net, database_name(pair_ports[("bounds", slot, group)])))
 
     # Placement, from the loads back to the cut
     loads_of = {}
@@ -696,6 +1022,29 @@ def main():
         if not progress:
             raise SystemExit("the mapped logic has a loop")
 
+    # Spares: a new cell of a spare's type takes the nearest unused spare within SPARE_REACH of the place
+    # planned for it, closest pairs first. A spare is unused while every input is on a spare_low tie net.
+    unused = {}
+    for name in spares:
+        master = base.masters[name]
+        cell = cells.get(master)
+        if cell is None or cell.sequential or not cell.inputs or not all(net.startswith("spare_low_") for pin, net in base.pins[name].items()
+                                                      if pin in cell.inputs):
+            continue
+        unused.setdefault(master, []).append(name)
+    offers = []
+    for name, (master, pins) in new_cells.items():
+        for spare in unused.get(master, ()):
+            reach = distance(location[name], layout.location[spare])
+            if reach <= SPARE_REACH:
+                offers.append((reach, name, spare))
+    on_spare = {}
+    taken = set()
+    for reach, name, spare in sorted(offers):
+        if name not in on_spare and spare not in taken:
+            on_spare[name] = spare
+            taken.add(spare)
+
     # Dead logic: A0 cells whose every load moved away and that feed nothing else
     moved_pins = {(instance, pin) for instance, pin, old, new in moves}
     read_nets = {net for master, pins in new_cells.values() for pin, net in pins.items()
@@ -704,7 +1053,7 @@ def main():
     for instance, pin in moved_pins:
         load_count[base.pins[instance][pin]] -= 1
     removed = []
-    worklist = sorted(root_nets)
+    worklist = sorted(root_nets | {old for instance, pin, old, new in moves})
     while worklist:
         net = worklist.pop()
         instance = base.logic_driver(net)
@@ -761,6 +1110,9 @@ def main():
     check_vectors = Mixed(check_seeds)
     patched_values = Simulation(patched, "base", check_vectors)
     b0_values = Simulation(b0, "b0", check_vectors)
+
+    reference.value = {}
+    bind_copies(reference, registers, check_vectors, [(patched, patched_values), (b0, b0_values)])
     patched_ends = endpoints(patched)
     b0_ends = endpoints(b0)
     shared = [end for end in b0_ends if end in patched_ends]
@@ -778,6 +1130,11 @@ def main():
         masters[master] = masters.get(master, 0) + 1
     print(f"cut inputs: {len(inputs)}; new cells: {len(new_cells)}; pins moved: {len(moves)}; "
           f"dead cells removed: {len(removed)}")
+    print(f"new cells of a spare's type with an unused spare within {SPARE_REACH / 1000:.0f} um: {len(on_spare)} "
+          f"of {sum(len(names) for names in unused.values())} spares; cells then added: {len(new_cells) - len(on_spare)}")
+    with open(f"{arguments.work}/spares.txt", "w") as handle:
+        for name, spare in sorted(on_spare.items()):
+            handle.write(f"{name}\t{new_cells[name][0]}\t{spare}\t{distance(location[name], layout.location[spare]) / 1000:.1f}\n")
     for master in sorted(masters):
         print(f"  {masters[master]:4d}  {master}")
     print(f"simulation against B0: {len(wrong)} of {len(shared)} shared endpoints differ")
@@ -787,6 +1144,9 @@ def main():
         groups[key] = groups.get(key, 0) + 1
     for key in sorted(groups):
         print(f"  differs: {groups[key]:4d}  {key}")
+    with open(f"{arguments.work}/differs.txt", "w") as handle:
+        for end in sorted(wrong):
+            handle.write(label(end) + "\n")
     if wrong and not arguments.leave_out:
         raise SystemExit("the patched netlist does not simulate as B0")
     return 0

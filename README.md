@@ -43,6 +43,15 @@ readers' request inputs through the round's hold cells, and the lane chains
 out of the banks miss by 187 ps in flat timing. The scan shift simulation
 and the final layout check pass on this database.
 
+`make signoff`, run from a fresh checkout of commit b70bd14 with the build
+cache (runs/top_a0_make_signoff.rst), found every stage of both levels
+current by the content of its inputs, so it rebuilt nothing, and then ran
+both sign-offs and the project's checks in 5 hours. The bank gives SIGNOFF
+PASS and the top SIGNOFF OPEN with the same figures. Scan shift, four-state,
+IR split and both final layout checks pass. Flat timing of the top and the
+top clock report fail as above, and flat timing of the bank alone misses
+hold at FF by 0.3 ps, where the bank's own sign-off reads +0.4 ps.
+
 A closure round on it (`make top-closure-global`, `top-closure`,
 `top-closure-final`, runs/top_a0_closure.rst) took 776 hold cells off
 failing setup paths and repaired hold again with setup judged in the
@@ -122,13 +131,14 @@ a68e0bf, by the flow's report, the project's checks and the whole sign-off
 run on it at commit cf71a99 (all in runs/top_a0_pass7.rst), "B0 patch" the
 patch stage on the seventh pass's routed database (runs/b0_patch_first.rst),
 "B0 terms" the second method on the final database
-(runs/b0_patch_second.rst), and "B0 pairs" the third
-(runs/b0_patch_third.rst).
+(runs/b0_patch_second.rst), "B0 pairs" the third
+(runs/b0_patch_third.rst), and "make signoff" the run of that target at
+commit b70bd14 on the same final databases (runs/top_a0_make_signoff.rst).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| `clk_core` 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | bank: +10.8 ps after routing; top: +0.1 ps placed after the reserve rework and margin round; seventh pass routed -373 ps at SS and -107 ps at TT by sign-off's slack check (bank 0 through the lane chains), flat -344 ps SS; after its ECO round -399 ps at SS and -59 ps at TT by sign-off's slack check, flat -441 ps SS, -106 ps TT, +9 ps FF (the south readers' request inputs; the lane chains -187 ps flat); not met | bank sign-off; reserve rework; top pass 7; top pass 7 ECO |
-| hold at SS and FF, 8 ps uncertainty | bank: +3.8 ps SS, +0.4 ps FF; seventh pass routed -72 ps SS, -85 ps TT, -88 ps FF by sign-off's slack check (the banks' write inputs); after its ECO round -4.2 ps SS, -5.3 ps TT and -18.3 ps FF by sign-off's slack check, removal -131 ps SS in the test modes, flat +5.2 ps SS, -5.3 ps TT, -18.3 ps FF in the functional mode and -98.2 ps SS in the test modes (the core reset's removal at its synchronizer); not met | bank sign-off; top pass 7; top pass 7 ECO |
+| `clk_core` 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | bank: +10.8 ps after routing; top: +0.1 ps placed after the reserve rework and margin round; seventh pass routed -373 ps at SS and -107 ps at TT by sign-off's slack check (bank 0 through the lane chains), flat -344 ps SS; after its ECO round -399 ps at SS and -59 ps at TT by sign-off's slack check, flat -441 ps SS, -106 ps TT, +9 ps FF (the south readers' request inputs; the lane chains -187 ps flat); not met | bank sign-off; reserve rework; top pass 7; top pass 7 ECO; make signoff |
+| hold at SS and FF, 8 ps uncertainty | bank: +3.8 ps SS, +0.4 ps FF; seventh pass routed -72 ps SS, -85 ps TT, -88 ps FF by sign-off's slack check (the banks' write inputs); after its ECO round -4.2 ps SS, -5.3 ps TT and -18.3 ps FF by sign-off's slack check, removal -131 ps SS in the test modes, flat +5.2 ps SS, -5.3 ps TT, -18.3 ps FF in the functional mode and -98.2 ps SS in the test modes (the core reset's removal at its synchronizer); not met; flat timing of the bank alone -0.3 ps hold at FF | bank sign-off; top pass 7; top pass 7 ECO; make signoff |
 | `clk_fabric` 300 MHz, 100 ps setup uncertainty | AHB paths met at placement | top pass 3 |
 | aggregate throughput, at least 6 beats per cycle | 7.969 | bench `workload` |
 | one reader, at least 0.99 beats per cycle | 1.000 | bench `workload` |
@@ -215,6 +225,7 @@ Debian's `rumur` and a C compiler; `python3 -m pytest` runs the model tests.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: everything CI checks (about 20 minutes) |
+| `make signoff` | both levels to GDS, `signoff run` on each, and the project's own checks; outside CI, hours (runs/top_a0_make_signoff.rst) |
 | `make model` | the Murphi models, outside CI (about 7 minutes) |
 | `make cases` | regenerates the trace cases from the reference model |
 | `make bank-place`, `make bank-final` | the bank through global placement, or to the routed database |

@@ -191,8 +191,9 @@ Resets
      - Minimum length
    * - ``rst_core_n``
      - Asserted at any time, asynchronously. Released through a two-stage
-       synchronizer inside. The core is ready at most 8 ``clk_core`` edges
-       after the pin rises.
+       synchronizer inside. ``rdreq<r>_ready`` is high again at the latest
+       in the cycle before the eighth ``clk_core`` edge after the pin rises,
+       so a request can be accepted at that edge.
      - 32 ``clk_core`` cycles
    * - ``rst_fabric_n``
      - Must be released synchronously to ``clk_fabric``, as AHB-Lite
@@ -212,7 +213,8 @@ Resets
   and status accesses end with ERROR, and software should read STATUS and
   re-arm its slots once the core is ready.
 * With ``test_mode`` at 1 the synchronizer is bypassed, and ``rst_core_n``
-  drives the core's reset directly.
+  drives the core's reset directly. Otherwise the block behaves in the
+  capture mode as in the functional mode.
 
 Scan and test modes
 -------------------

@@ -179,6 +179,10 @@ judged for a grant at edge ``D + 1``. A window is servable when
 * its first beat is lost (an error window), or
 * its first beat is grantable.
 
+The selection at D does not yet see an arm or clear that acts at D, so a
+window waiting on that slot enters service at D + 1 and issues its error
+beat at D + 2.
+
 A window that is accepted at edge t can enter service at edge t + 1 at the
 earliest. There is no time-out: a window waits for as long as its slot stays
 ARMED or CAPTURING without reaching the beat, and only completion, loss, or
@@ -269,7 +273,8 @@ Address     Access Name         Fields
 0x200+4s    RO     WRITE_POS    [10:0] write position P of stream s
 =========== ====== ============ =============================================================
 
-k is the slot (0 to 15). The ARM registers are 0 after a fabric reset. A
+Bits outside the listed fields are ignored on a write and read 0. k is the
+slot (0 to 15). The ARM registers are 0 after a fabric reset. A
 read of COMMAND returns 0 with OKAY, also while the core is in reset.
 
 Commands
@@ -278,8 +283,9 @@ Commands
 A write of COMMAND is carried to the core domain with its fields held, and
 the transfer is extended with wait states until the core has acted on it.
 It then ends with OKAY, or with ERROR if it was refused. An arm is refused
-when ARM_LENGTH is 0 or above RING; an operation code other than 1 or 2 is
-refused without reaching the core.
+when ARM_LENGTH[11:0] is 0 or above RING; an operation code other than 1 or
+2 is refused without reaching the core. A refused command changes nothing in
+the core.
 
 * Arm: the slot takes the stream, tag, start timestamp and length, its count
   is cleared, and it becomes ARMED.
@@ -307,8 +313,8 @@ ingress stage (the state rules above), not the judgement view. An arm leaves
 the base position and first timestamp of the previous capture readable until
 the slot starts, and a clear changes only the state, so the count, base and
 timestamps of the last capture stay readable. After a core reset every SLOT_* register and both
-WRITE_POS registers read 0. ID, STATUS
-and the ARM registers are answered without wait states.
+WRITE_POS registers read 0. ID, STATUS,
+the ARM registers and a read of COMMAND are answered without wait states.
 
 The fabric side answers at once with ERROR a command or status access made
 while STATUS[0] is set. An access that is waiting for the core when STATUS[0]
@@ -323,8 +329,9 @@ Reset               What it does alone                                          
 =================== ======================================================================================== =======================
 ``rst_core_n``      Slots IDLE, write positions 0, queues and windows emptied, lanes silent, credits 16,     32 ``clk_core`` cycles
                     round-robin pointers 0. Stream beats and credit pulses are ignored. ``rdreq<r>_ready``
-                    is low from the assertion of ``rst_core_n`` until the core is ready again, at most 8
-                    edges after ``rst_core_n`` rises. AHB command and status accesses end with ERROR.
+                    is low from the assertion of ``rst_core_n``. It is high again at the latest in the cycle
+                    before the eighth ``clk_core`` edge after ``rst_core_n`` rises, so a request can be
+                    accepted at that edge. AHB command and status accesses end with ERROR.
 ``rst_fabric_n``    ARM registers 0, no transfer in progress, any crossing request withdrawn. A command        4 ``clk_fabric`` cycles
                     that the core has already taken completes exactly once. The core and its captures are
                     not disturbed. The first transfer after the reset is served.
@@ -337,8 +344,7 @@ then a lane can still present the beats already in its pipeline: beats may
 appear at the first three edges that sample ``rst_core_n`` low, and the lanes
 are silent from the fourth. The command registers act at once, so no command
 is taken after the pin falls. On release the units leave reset two edges after
-the synchronizer, before the banks; ``rdreq<r>_ready`` rises at the same edge
-as before the copies were added.
+the synchronizer, before the banks.
 
 The estimators' request and lane ends must be reset by ``rst_core_n`` too,
 because their credit counts restart at 16, and they take no beat while it is

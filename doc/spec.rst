@@ -278,9 +278,8 @@ and lanes may still present beats at the first three edges after the pin
 falls. The command registers take the synchronizer's output directly, so that
 no command is taken once the pin is low. The banks take a two-stage copy with
 one register beside each bank, and the core is ready once that copy is
-released, at the same edge as before the copies were added. Outside the
-synchronizers every flop has a synchronous reset, because the kit's scan
-flops have none; the copies are plain registers of the reset itself.
+released. Outside the synchronizers every flop has a synchronous reset,
+because the kit's scan flops have none; the copies are plain registers of the reset itself.
 ``rst_fabric_n`` is released synchronously by the chip, as AHB-Lite
 requires, and is used as delivered.
 

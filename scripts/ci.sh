@@ -32,6 +32,7 @@ step cases_current bash scripts/check_cases.sh
 step top_function signoff run signoff/capbuf.toml --only lock,design,bench,coverage,mutants,faults -j 4 --out build/ci/signoff_top
 step b0_rtl make b0-rtl
 step b0_function signoff run signoff/capbuf_b0.toml --only lock,design,bench --out build/ci/signoff_b0
+step signoff_verdict make check-signoff-verdict
 step fourstate bash scripts/fourstate.sh
 step bank_function signoff run signoff/capbuf_bank.toml --only lock,design,bench --out build/ci/signoff_bank
 

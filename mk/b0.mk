@@ -184,3 +184,22 @@ $(B0)/cones_wrong.odb: $(B0_CONES)/wrong_edits.txt flow/b0/patch.tcl
 .PHONY: b0-cones b0-cones-wrong
 b0-cones: $(B0)/cones.odb
 b0-cones-wrong: $(B0)/cones_wrong.odb
+
+# FROZEN LIST
+# The cells that the patch removes or rewires, for the [frozen] table of the sign-off configuration. The file
+# is committed as signoff/capbuf_b0_frozen.toml, and sign-off's rebuilt check compares the two.
+$(B0)/frozen.toml: $(B0)/patched.odb $(B0)/base_db.txt flow/b0/frozen_except.py
+	python3 flow/b0/frozen_except.py --base $(B0)/base_db.txt --removed $(B0)/reports/patched_cells_removed.txt \
+		--spares $(B0)/reports/patched_spares.txt --out $@
+
+.PHONY: b0-frozen
+b0-frozen: $(B0)/frozen.toml
+
+# LINKED NETLIST
+# The synthesized B0 netlist in a database of its own, for sign-off's structure and crossing checks ahead of
+# the patch (signoff run signoff/capbuf_b0.toml --only structure,crossings -D stage=synth).
+$(B0)/synth.odb: $(B0)/synth.v flow/b0/link.tcl flow/top/libraries.tcl
+	TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_LIB=$(TOP_BANK_LIB) $(B0_OPENROAD) $(B0)/link.log flow/b0/link.tcl
+
+.PHONY: b0-synth-db
+b0-synth-db: $(B0)/synth.odb

@@ -26,7 +26,7 @@ signoff:
 	$(call signoff_step,top_build,$(MAKE) top-gds TOP_THREADS=$(SIGNOFF_THREADS))
 	$(call signoff_level,capbuf_bank)
 	$(call signoff_level,capbuf)
-	$(call signoff_step,b0_build,$(MAKE) b0-gds TOP_THREADS=$(SIGNOFF_THREADS))
+	$(call signoff_step,b0_build,$(MAKE) b0-gds b0-frozen TOP_THREADS=$(SIGNOFF_THREADS))
 	$(call signoff_level,capbuf_b0)
 	$(call signoff_step,fourstate,bash scripts/fourstate.sh)
 	$(call signoff_step,scan_shift_bank,$(MAKE) scan-shift-bank)

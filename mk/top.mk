@@ -163,7 +163,7 @@ $(TOP_GATE_DIR)/passed: $(TOP_BUILD)/route_global.spef
 top-power-sources: $(TOP_BUILD)/pdn.odb
 	POWER_SOURCES_DB=$(TOP_BUILD)/pdn.odb POWER_SOURCES_OUT=$(TOP_BUILD)/power_sources.toml \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/power_sources.tcl
-	python3 scripts/splice_power_sources.py signoff/capbuf.toml $(TOP_BUILD)/power_sources.toml
+	python3 scripts/splice_power_sources.py signoff/capbuf_common.toml $(TOP_BUILD)/power_sources.toml
 
 .PHONY: top-route-global top-gate top-power-sources
 top-route-global: $(TOP_BUILD)/route_global.odb

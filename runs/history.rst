@@ -182,8 +182,16 @@ from B0 at 68 endpoints, so it was not applied. A third method
 substitution of each complete and beyond flag pair at the loads of their
 nets, and of one net per slot for the bounds. It plans 727 cells, 652 once
 75 spare cells are matched, and differs from B0 at 47 endpoints behind the
-newest entry of six readers, so it was not applied either, and B0 is not
-routed.
+newest entry of six readers. Its second round redrives the newest entry's
+servable flag and proves each net that it reads, and adds 383 cells with no
+endpoint differing; sign-off's equiv passes on it. B0 is not routed.
+
+B0's sign-off configuration first lacked the frozen table, the crossings,
+the feed points and the test-mode port budgets of A0, and ``make signoff``
+took SIGNOFF OPEN as a pass. Both configurations now include the shared
+part, B0 judges the frozen items and the 400-cell goal on A0's final
+database with a generated except list, and ``make signoff`` passes a level
+only on SIGNOFF PASS (runs/b0_signoff_config.rst).
 
 Bench mutants
 -------------

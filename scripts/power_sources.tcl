@@ -2,7 +2,7 @@
 # (horizontal) cross the top's M7 straps (vertical): one M8 strap of each rail every 40 um, VDD at 20 um and
 # VSS at 40 um from the die's south edge and then every 40 um, as the specification states. Each crossing of
 # a chip strap with a top strap of the same rail is a feed point.
-# POWER_SOURCES_DB names the database, POWER_SOURCES_OUT the file that takes the block for signoff/capbuf.toml.
+# POWER_SOURCES_DB names the database, POWER_SOURCES_OUT the file that takes the block for signoff/capbuf_common.toml.
 read_db $::env(POWER_SOURCES_DB)
 set out [open $::env(POWER_SOURCES_OUT) w]
 set block [ord::get_db_block]

@@ -1,42 +1,32 @@
-include = "signoff/capbuf.limits.toml"
+include = ["signoff/capbuf.limits.toml", "signoff/capbuf_common.toml", "signoff/capbuf_b0_frozen.toml"]
 design = "designs/capbuf_b0.json"
-# The top holds 130,000 cells over eight banks; every tool gets four times its usual time.
-patience = 4
 
-# Revision B0: the A0 sources with eco/b0_early_read.patch applied by make b0-rtl.
+# Revision B0: the A0 sources with eco/b0_early_read.patch applied by make b0-rtl, patched on A0's final
+# database (B0_BASE_DB, named here by a0). A run on the linked B0 netlist names it with -D stage=synth.
 [vars]
 bank_views = "build/bank/views"
+a0 = "build/top/final.odb"
+stage = "final"
 
 [files]
 synth = "build/b0/synth.v"
-odb = "build/b0/final.odb"
-gds = "build/b0/final.gds"
+odb = "build/b0/$stage.odb"
+gds = "build/b0/$stage.gds"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/capbuf/func.sdc"]
+# FROZEN
+# The banks, the clock tree, the placed A0 cells and the pins stay as A0 has them. The cells that the
+# patch removes are listed in signoff/capbuf_b0_frozen.toml, which make b0-frozen writes.
+[frozen]
+start = "$a0"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the patch removes the A0 cells that the change leaves without loads"
 
-[[mode]]
-name = "capture"
-sdc = ["constraints/capbuf/capture.sdc"]
+[[goal]]
+figure = "b0_cells_added_or_moved"
+value = "cells_added + cells_moved"
+max = 400
 
-[[mode]]
-name = "shift"
-sdc = ["constraints/capbuf/shift.sdc"]
-
-# MACROS
-[[macro]]
-name = "capbuf_bank"
-lef = "$bank_views/capbuf_bank.lef"
-gds = "build/bank/views/capbuf_bank.gds"
-lib = { slow = "$bank_views/capbuf_bank_ss.lib", typical = "$bank_views/capbuf_bank_tt.lib", fast = "$bank_views/capbuf_bank_ff.lib" }
-
-[[macro]]
-name = "fakeram_256x128"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flops are swapped to scan flops after synthesis and stitched into 17 chains by location"
+# The except list must be the one that the patch on this A0 database wrote.
+[[rebuilt]]
+committed = "signoff/capbuf_b0_frozen.toml"
+built = "build/b0/frozen.toml"

@@ -34,8 +34,13 @@ final database after its ECO round (`signoff run --record`, commit cf71a99):
 The project's flat timing and top clock report fail on the same database.
 Revision B0's patch adds 383 cells against its limit of 400 and passes
 sign-off's equivalence check on the seventh pass's final database
-(runs/b0_patch_third.rst). It is not routed or signed off yet. Every open
-item stands in `signoff/pending` with its figure and cause.
+(runs/b0_patch_third.rst). It is not routed or signed off yet. B0's
+sign-off configuration shares A0's modes, port budgets, feed points and
+crossings (`signoff/capbuf_common.toml`) and adds a `[frozen]` table on A0's
+final database with the 400-cell goal. On the eighth pass's scan-stitched
+database the patch takes 380 cells and passes that table
+(runs/b0_signoff_config.rst). Every open item stands in `signoff/pending`
+with its figure and cause.
 
 An eighth top pass on a new floorplan, with `clk_core` on the north edge
 and the grid ending on M7 (doc/integration.rst), is placed and has its tree.
@@ -84,7 +89,7 @@ it is an estimate.
 
 `make ci` is the test command (about 20 minutes). It runs `signoff lock`, the
 model tests, the bench with coverage and mutants, the B0 bench, the
-four-state reset check, the bank through global placement with its floorplan
+make rule's reading of sign-off verdicts, the four-state reset check, the bank through global placement with its floorplan
 check, the top's synthesis with `signoff run --early` on both levels, and the
 top's floorplan and grid check.
 
@@ -103,11 +108,11 @@ tests.
 | Command | What it does |
 |---|---|
 | `make ci` | everything CI checks |
-| `make signoff` | both levels to GDS, `signoff run` on each, and the project's own checks, outside CI and in hours (runs/top_a0_make_signoff.rst) |
+| `make signoff` | both levels and B0 to GDS, `signoff run` on each, and the project's own checks, outside CI and in hours; it fails unless every level reads SIGNOFF PASS and every own check passes (runs/top_a0_make_signoff.rst) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the bank, A0 and B0 (`handoff-bank`, `handoff-a0` and `handoff-b0`, doc/handoff.rst) |
 | `make bank-place`, `bank-final`, `bank-gds`, `bank-views` | the bank through placement, to its routed database, its GDS and its views |
 | `make top-place`, `top-scan`, `top-cts`, `top-route-global`, `top-gate`, `top-route`, `top-routed`, `top-eco-global`, `top-eco`, `top-final`, `top-gds` | the top's stages in order, each from the one before, with detailed routing only after the gate passes |
-| `make b0-rtl`, `b0-synth`, `b0-changes`, `b0-patch`, `b0-patch-cells` | the B0 sources, their synthesis, the changed endpoints, the patch on A0's final database (`B0_BASE_DB`) and its cell count against the limit |
+| `make b0-rtl`, `b0-synth`, `b0-changes`, `b0-patch`, `b0-patch-cells`, `b0-frozen` | the B0 sources, their synthesis, the changed endpoints, the patch on A0's final database (`B0_BASE_DB`), its cell count against the limit, and the cells it removes or rewires for the `[frozen]` table (`signoff/capbuf_b0_frozen.toml`) |
 | `make b0-route-global`, `b0-route`, `b0-final`, `b0-gds` | B0's ECO route on the patched database and its final database and GDS, as the top's stages |
 | `make flat-timing`, `top-clock-report`, `ir-split`, `scan-shift-top`, `gate-traces-a0`, `check-final-top` | the project's own checks on the top (the bank's are `flat-timing-bank`, `scan-shift-bank` and `check-final-bank`) |
 | `make model`, `make cases` | the Murphi models, and the trace cases from the reference model |

@@ -97,6 +97,27 @@ since the bank's routed views were not built yet). Its copy
   (``-D stage=patched``, stitched) both pass, structure 7 of 7 and crossings
   10 of 10, so their pending rows are gone.
 
+On the tree database
+--------------------
+
+The same ran again on the eighth pass's clock-tree database
+(``build/top/cts.odb``), rebuilt this session at commit 3b99099 with the
+bank's routed views, as the patch's base (``make b0-patch b0-frozen
+B0_BASE_DB=build/top/cts.odb``). The committed except list is this run's.
+
+::
+
+  simulation against B0: 0 of 21756 shared endpoints differ
+  edits: 380 cells added, 61 spare cells rewired, 46 removed, 46 nets destroyed, 0 nets left for routing
+  cells added or moved: 380 against a limit of 400
+
+``--only frozen,rebuilt -D a0=build/top/cts.odb -D stage=patched`` passes
+rebuilt and every kept item, clock_tree included, with ``cells_added=380
+cells_removed=46 cells_moved=0``. ``--only structure,crossings -D
+stage=patched`` passes structure (7 of 7) and crossings (10 of 10). Both
+runs end in FAIL only on the pending rows of frozen and rebuilt, which stay
+while A0 has no final database.
+
 Not run
 -------
 

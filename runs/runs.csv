@@ -74,3 +74,4 @@ bank_a0_signoff4,9330bca,capbuf_bank,signoff_final,0.011057,0.0,0.006970,0,0,145
 top_a0_pass8,d121797,capbuf,cts,-0.0990,-14.6217,0.0023,,,,,"eighth pass (north clock entry, M7 grid) after the tree stage, placement estimates: SS setup -99.0 ps, FF hold +2.3 ps, shift hold -54.0 ps SS and -75.4 ps FF (rst_core_n); register insertion mean 966 to 973 ps at SS against the 0.8 ns aim, banks delayed to the west regions; reserve at placement +160.4 ps"
 top_a0_pass8,fb4009b,capbuf,global_route,,,,,,,,"global route with the strip cuts (keep-out tiles left out) stopped at extra round 27 of 50 after 2 h 26 min with overflow; a trial with 10 rounds and congestion allowed dropped the trunk rule on 8 clock nets and was stopped after about 2 h; no gate figures"
 b0_signoff_config,3b99099,capbuf_b0,patch,,,,,,,380,"B0 patch on the eighth pass's scan-stitched database (own bank abstract): 380 added, 46 removed, 61 spares rewired, 0 moved; frozen passes every kept item with the 46 removed cells excepted, goal 380 of 400; structure and crossings pass on the patched netlist; refill under other names counts 0 changes"
+b0_signoff_config,72e359b,capbuf_b0,patch,,,,,,,380,"B0 patch on the eighth pass's clock-tree database (bank's routed views): 380 added, 46 removed, 61 spares rewired, 0 moved; frozen passes every kept item, clock_tree included, goal 380 of 400; structure and crossings pass"

@@ -37,7 +37,7 @@ sign-off's equivalence check on the seventh pass's final database
 (runs/b0_patch_third.rst). It is not routed or signed off yet. B0's
 sign-off configuration shares A0's modes, port budgets, feed points and
 crossings (`signoff/capbuf_common.toml`) and adds a `[frozen]` table on A0's
-final database with the 400-cell goal. On the eighth pass's scan-stitched
+final database with the 400-cell goal. On the eighth pass's clock-tree
 database the patch takes 380 cells and passes that table
 (runs/b0_signoff_config.rst). Every open item stands in `signoff/pending`
 with its figure and cause.
